@@ -131,12 +131,29 @@ proc tree_node {aim x y wire} {
 # cells. A buffer at the memory drives both of its clock pins from a tree
 # buffer of about the right arrival. The first choice takes the tap buffer's
 # delay as tap_delay.
+#
+# Where the memories stand far from the tree, the wire to each tap would load
+# the tree buffer and delay every register below it. A source buffer next to
+# the tree buffer then drives that wire instead, and only its input loads the
+# tree.
+proc source_delay {source node} {
+  if {$source eq ""} {
+    return 0.0
+  }
+  return [expr {[arrival [$source getName]/Y] - [arrival [$node getName]/Y]}]
+}
+
+proc place_next_to {inst node} {
+  set box [$node getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+}
+
 set taps  {}
 set index 0
 foreach memory $memories {
   set term [$memory findITerm [lindex $memory_clock_pins 0]]
   lassign [$term getAvgXY] found x y
-  set node [tree_node [expr {[feeder_arrival $memory] - $memory_lead - $tap_delay}] $x $y $tap_wire_delay]
+  set node [tree_node [expr {[feeder_arrival $memory] - $memory_lead - $tap_delay - $tap_source_delay}] $x $y $tap_wire_delay]
 
   set loads {}
   foreach pin $memory_clock_pins {
@@ -150,33 +167,53 @@ foreach memory $memories {
   set buffer [insert_buffer -buffer_cell [lindex $memory_tap_buffers 0] -load_pins $loads \
     -location [list [expr {$x / double([microns 1])}] [expr {$y / double([microns 1])}]] \
     -buffer_name memory_tap_$index -net_name memory_tap_$index]
-  lappend taps [list $memory [[block] findInst [get_full_name $buffer]] $x $y $tap_wire_delay]
+  set buffer [[block] findInst [get_full_name $buffer]]
+
+  set source ""
+  if {$tap_source_buffer ne ""} {
+    set box    [$node getBBox]
+    set source [insert_buffer -buffer_cell $tap_source_buffer -load_pins [list [$buffer getName]/A] \
+      -location [list [expr {[$box xMax] / double([microns 1])}] [expr {[$box yMin] / double([microns 1])}]] \
+      -buffer_name memory_tap_source_$index -net_name memory_tap_wire_$index]
+    set source [[block] findInst [get_full_name $source]]
+  }
+  lappend taps [list $memory $buffer $x $y $tap_wire_delay $source]
   incr index
 }
 detailed_placement
 estimate_parasitics -placement
 
-# Each round measures the tap buffer's delay and the wire's ps a micron of
-# the last choice, and chooses again, half a delay buffer early.
+# Each round measures the tap buffer's delay, the source buffer's and the
+# wire's ps a micron of the last choice, and chooses again, half a delay
+# buffer early.
 for {set round 0} {$round < $tap_rounds} {incr round} {
   set measured {}
   foreach tap $taps {
-    lassign $tap memory buffer x y wire
-    set input    [$buffer findITerm A]
+    lassign $tap memory buffer x y wire source
+    set head     [expr {$source eq "" ? $buffer : $source}]
+    set input    [$head findITerm A]
     set node     [[driver_of [$input getNet]] getInst]
     set box      [$node getBBox]
     set distance [expr {(abs([$box xCenter] - $x) + abs([$box yCenter] - $y)) / double([microns 1])}]
+    set launch   [expr {[arrival [$node getName]/Y] + [source_delay $source $node]}]
     if {$distance > 5} {
-      set wire [expr {([arrival [$buffer getName]/A] - [arrival [$node getName]/Y]) / $distance}]
+      set wire [expr {([arrival [$buffer getName]/A] - $launch) / $distance}]
     }
     set delay [expr {[arrival [$memory getName]/[lindex $memory_clock_pins 0]] - [arrival [$buffer getName]/A]}]
-    set aim   [expr {[feeder_arrival $memory] - $memory_lead - $delay - $tap_delay_step / 2.0}]
+    set aim   [expr {[feeder_arrival $memory] - $memory_lead - $delay - [source_delay $source $node] - $tap_delay_step / 2.0}]
     set node  [tree_node $aim $x $y $wire]
     $input disconnect
     $input connect [[$node findITerm Y] getNet]
-    lappend measured [list $memory $buffer $x $y $wire]
+    if {$source ne ""} {
+      place_next_to $source $node
+    }
+    lappend measured [list $memory $buffer $x $y $wire $source]
   }
   set taps $measured
+  estimate_parasitics -placement
+}
+if {$tap_source_buffer ne ""} {
+  detailed_placement
   estimate_parasitics -placement
 }
 

@@ -115,6 +115,8 @@ set tap_tolerance        20
 set tap_delay_buffers    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set tap_delay_step       15
 set tap_delays_most      3
+set tap_source_buffer    {}
+set tap_source_delay     0
 
 # ============================================================================
 # Repair

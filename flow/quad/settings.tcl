@@ -125,6 +125,11 @@ set clock_gate_cell      ICGx4_ASAP7_75t_L
 # aims half a tap_delay_step early. The size of the tap buffer and up to
 # tap_delays_most delay buffers ahead of it trim the lead, and a memory more
 # than tap_tolerance off its lead stops the stage.
+#
+# The memories stand in the west band, up to about 100 um from the tree
+# buffers of the right arrival. A source buffer beside the tree buffer,
+# taking about tap_source_delay, drives each such wire, which would else
+# slow the tree buffer and every register below it by tens of ps.
 set memory_clock         vclk
 set memory_clock_pins    {rclk wclk}
 set memory_lead          70
@@ -137,6 +142,8 @@ set tap_tolerance        20
 set tap_delay_buffers    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set tap_delay_step       15
 set tap_delays_most      3
+set tap_source_buffer    BUFx4_ASAP7_75t_L
+set tap_source_delay     15
 
 # ============================================================================
 # Repair
