@@ -101,7 +101,11 @@ def main():
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(args.top).copy_tree(top)
-    result.write(args.out)
+
+    # No timestamps, so that the same layout gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
 
     print(f"gds: {args.out}, {result.cells()} cells, top {args.top}, "
           f"black boxes {', '.join(sorted(black_boxes & masters)) or 'none'}")
