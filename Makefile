@@ -252,7 +252,10 @@ CHECK_SETTINGS   = BUILD='$(BUILD)' PLATFORM_DIR='$(PLATFORM_DIR)' LANE_VIEWS='$
                    CELL_MODELS='$(CELL_MODELS)' CHECK_SIM='$(CHECK_SIM)' CHECK_TIMER='$(CHECK_TIMER)' \
                    FLOORPLAN_CHECK='$(FLOORPLAN_CHECK)' LANE_RTL='$(LANE_RTL)' QUAD_RTL='$(QUAD_RTL)'
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) unit-tests
+
+unit-tests:
+	scripts/unit_tests.sh -j $(THREADS)
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@

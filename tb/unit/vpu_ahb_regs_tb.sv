@@ -4,6 +4,9 @@
 
 `timescale 1ps / 1ps
 
+// Delays are swept from variables, which the simulator cannot bound.
+/* verilator lint_off ZERODLY */
+
 module vpu_ahb_regs_tb;
 
   import vpu_pkg::*;
@@ -132,7 +135,7 @@ module vpu_ahb_regs_tb;
   // before its clock edge keeps the old value for that edge at random, as
   // a metastable flop can. Two synchronizers that see one event can then
   // disagree by a cycle.
-  localparam int SETTLE_PS = 120;
+  localparam longint SETTLE_PS = 120;
 
   logic late_sync;
   int   late_count;
@@ -147,7 +150,7 @@ module vpu_ahb_regs_tb;
 
   function automatic longint next_vclk_edge(input longint t);
     longint first;
-    first = 317 + longint'(vclk_ps / 2);
+    first = 317 + longint'(vclk_ps) / 2;
     if (t < first)
       return first;
     return first + longint'(vclk_ps) * ((t - first) / longint'(vclk_ps) + 1);
@@ -896,7 +899,7 @@ module vpu_ahb_regs_tb;
         // sampled at the probe-th hclk edge after that.
         @(posedge vclk);
         domain_up_time = $time + 2 * vclk_ps;
-        probe_edge     = next_hclk_edge(domain_up_time) + longint'((probe - 1) * HCLK_PS);
+        probe_edge     = next_hclk_edge(domain_up_time) + (longint'(probe) - 1) * longint'(HCLK_PS);
         results.delete();
         queue_transfer(ADDR_STATUS, 1'b0, 0, 3'd2, 2'b10, probe_edge - longint'(HCLK_PS));
         wait_results(1);
@@ -1016,6 +1019,8 @@ module vpu_ahb_regs_tb;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $error("AHB block testbench failed");
+    else
+      $display("PASS");
     $finish;
   end
 

@@ -318,6 +318,7 @@ module vpu_fma_pipe_tb;
     if (failed > 0) begin
       $fatal(1, "FMA pipe bench failed");
     end
+    $display("PASS");
     $finish;
   end
 

@@ -77,9 +77,10 @@ module vpu_lane_tb;
   int                      ready         [REGS][4];
 
   int                      operation_count;
-  int                      operation_pipe  [OPERATIONS];
-  int                      operation_start [OPERATIONS];
-  logic [ELEM_W-1:0]       operation_value [OPERATIONS][8];
+  int                      operation_pipe     [OPERATIONS];
+  int                      operation_start    [OPERATIONS];
+  int                      operation_rotation [OPERATIONS];
+  logic [ELEM_W-1:0]       operation_value    [OPERATIONS][8];
 
   int                      errors;
   int                      checks;
@@ -276,21 +277,47 @@ module vpu_lane_tb;
     store_words[cycle+3]      = {model[register_index][2*word+1], model[register_index][2*word]};
   endtask
 
-  task automatic store_register(int register_index, int cycle);
+  task automatic schedule_store(int register_index, int cycle);
     for (int w = 0; w < 4; w++) begin
       store(register_index, w, cycle + w);
     end
   endtask
 
-  // Element j starts in cycle start + j. A bank source of word w is read two
-  // cycles (early: three) before element 2w and captured one cycle later. A
-  // forwarded element is captured in the cycle its result register holds it.
-  task automatic fma(output int operation, input int pipe, int start, int dest,
-                     source_t a, source_t b, source_t c,
-                     bit bf16 = 1'b0, bit round_zero = 1'b0, bit neg_prod = 1'b0, bit neg_add = 1'b0);
+  // The lowest pipe that is idle for the eight element starts
+  function automatic int free_pipe(int start);
+    for (int p = 0; p < FMA_PIPES; p++) begin
+      bit idle;
+      idle = 1'b1;
+      for (int j = 0; j < 8; j++) begin
+        idle &= !schedule[start+j].pipe[p].valid;
+      end
+      if (idle) begin
+        return p;
+      end
+    end
+    bench_error($sformatf("no pipe idle from cycle %0d", start));
+    return 0;
+  endfunction
+
+  // With rotation r, position i of an operation (cycles start + 2i and
+  // start + 2i + 1) handles word (i + r) mod 4.
+  function automatic int position(int element, int rotation);
+    return 2 * ((element / 2 - rotation + 4) % 4) + element % 2;
+  endfunction
+
+  // Element j starts in cycle start + position(j). A bank source of word w is
+  // read two cycles (early: three) before its position and captured one cycle
+  // later. A forwarded element is captured in the cycle its result register
+  // holds it, and must be used before the element four apart replaces it in
+  // the same slot half.
+  task automatic schedule_fma(int start, int dest, source_t a, source_t b, source_t c, int rotation,
+                              bit bf16, bit round_zero, bit neg_prod, bit neg_add);
     source_t           sources  [3];
     logic [ELEM_W-1:0] operands [3][8];
     logic [ELEM_W-1:0] results  [8];
+    int                pipe;
+    int                operation;
+    pipe       = free_pipe(start);
     sources[0] = a;
     sources[1] = b;
     sources[2] = c;
@@ -304,7 +331,7 @@ module vpu_lane_tb;
         for (int w = 0; w < 4; w++) begin
           int read_cycle;
           int bank;
-          read_cycle = start + 2 * w - (sources[i].early ? 3 : 2);
+          read_cycle = start + position(2 * w, rotation) - (sources[i].early ? 3 : 2);
           bank       = int'(bank_of(REG_W'(index), 2'(w)));
           if (read_cycle < ready[index][w]) begin
             bench_error($sformatf("read of r%0d word %0d in cycle %0d before its write", index, w, read_cycle));
@@ -316,40 +343,47 @@ module vpu_lane_tb;
           operands[i][j] = model[index][j];
         end
       end else begin
-        int distance;
-        distance = start - operation_start[index];
-        if (distance < 5 || distance > 8) begin
-          bench_error($sformatf("forwarding distance %0d", distance));
-        end
         for (int j = 0; j < 8; j++) begin
-          schedule_buffer(operation_start[index] + j + 4, buffer, BANKS + operation_pipe[index], j[1], j[0]);
+          int captured_at;
+          int replaced_at;
+          int used_at;
+          captured_at = operation_start[index] + position(j, operation_rotation[index]) + 4;
+          replaced_at = operation_start[index] + position(j ^ 4, operation_rotation[index]) + 4;
+          used_at     = start + position(j, rotation);
+          if (used_at <= captured_at || (replaced_at > captured_at && used_at > replaced_at)) begin
+            bench_error($sformatf("element %0d forwarded in cycle %0d, used in cycle %0d", j, captured_at, used_at));
+          end
+          schedule_buffer(captured_at, buffer, BANKS + operation_pipe[index], j[1], j[0]);
           operands[i][j] = operation_value[index][j];
         end
       end
     end
 
     for (int j = 0; j < 8; j++) begin
-      if (schedule[start+j].pipe[pipe].valid) begin
-        bench_error($sformatf("pipe %0d started twice in cycle %0d", pipe, start + j));
+      int at;
+      at = start + position(j, rotation);
+      if (schedule[at].pipe[pipe].valid) begin
+        bench_error($sformatf("pipe %0d started twice in cycle %0d", pipe, at));
       end
-      schedule[start+j].pipe[pipe].valid      = 1'b1;
-      schedule[start+j].pipe[pipe].elem       = 3'(j);
-      schedule[start+j].pipe[pipe].bf16       = bf16;
-      schedule[start+j].pipe[pipe].round_zero = round_zero;
-      schedule[start+j].pipe[pipe].neg_prod   = neg_prod;
-      schedule[start+j].pipe[pipe].neg_add    = neg_add;
-      schedule[start+j].pipe[pipe].dest       = REG_W'(dest);
+      schedule[at].pipe[pipe].valid      = 1'b1;
+      schedule[at].pipe[pipe].elem       = 3'(j);
+      schedule[at].pipe[pipe].bf16       = bf16;
+      schedule[at].pipe[pipe].round_zero = round_zero;
+      schedule[at].pipe[pipe].neg_prod   = neg_prod;
+      schedule[at].pipe[pipe].neg_add    = neg_add;
+      schedule[at].pipe[pipe].dest       = REG_W'(dest);
       results[j] = fma_reference(operands[0][j], operands[1][j], operands[2][j], bf16, round_zero, neg_prod, neg_add);
     end
 
-    // word w sits in the bank write register in cycle start + 2w + 6
+    // the word at position i sits in the bank write register in cycle start + 2i + 6
     for (int w = 0; w < 4; w++) begin
-      schedule_write(start + 2 * w + 6, dest, w, {results[2*w+1], results[2*w]});
+      schedule_write(start + position(2 * w, rotation) + 6, dest, w, {results[2*w+1], results[2*w]});
     end
 
     operation                       = operation_count;
     operation_pipe[operation]       = pipe;
     operation_start[operation]      = start;
+    operation_rotation[operation]   = rotation;
     for (int j = 0; j < 8; j++) begin
       operation_value[operation][j] = results[j];
     end
@@ -367,7 +401,7 @@ module vpu_lane_tb;
     return (value == 0) ? 9 : value;
   endfunction
 
-  task automatic load_integers(int register_index, int cycle);
+  task automatic schedule_load_integers(int register_index, int cycle);
     logic [ELEM_W-1:0] values [8];
     for (int j = 0; j < 8; j++) begin
       values[j] = int_to_float(longint'(small_value(register_index, j)), 23, 1'b0);
@@ -376,7 +410,7 @@ module vpu_lane_tb;
   endtask
 
   // factors near 2^12, so a product needs rounding
-  task automatic load_wide(int register_index, int cycle, int base);
+  task automatic schedule_load_wide(int register_index, int cycle, int base);
     logic [ELEM_W-1:0] values [8];
     for (int j = 0; j < 8; j++) begin
       values[j] = int_to_float(longint'(base) + longint'(2 * j), 23, 1'b0);
@@ -384,7 +418,7 @@ module vpu_lane_tb;
     load(register_index, cycle, values);
   endtask
 
-  task automatic load_bf16(int register_index, int cycle);
+  task automatic schedule_load_bf16(int register_index, int cycle);
     logic [ELEM_W-1:0] values [8];
     logic [15:0]       upper;
     logic [15:0]       lower;
@@ -397,11 +431,114 @@ module vpu_lane_tb;
   endtask
 
   // ==========================================================================
+  // Program steps
+  // ==========================================================================
+
+  // The program is kept as a list and scheduled in one loop, so the
+  // simulator inlines each scheduling task once rather than at every step.
+  typedef enum {
+    STEP_LOAD_INTEGERS,
+    STEP_LOAD_WIDE,
+    STEP_LOAD_BF16,
+    STEP_STORE,
+    STEP_FMA
+  } step_kind_t;
+
+  typedef struct {
+    step_kind_t kind;
+    int         cycle;
+    int         register_index;
+    int         base;
+    source_t    a;
+    source_t    b;
+    source_t    c;
+    int         rotation;
+    bit         bf16;
+    bit         round_zero;
+    bit         neg_prod;
+    bit         neg_add;
+  } step_t;
+
+  step_t steps [$];
+  int    fma_steps;
+
+  function automatic step_t new_step(step_kind_t kind, int register_index, int cycle);
+    step_t entry;
+    entry.kind           = kind;
+    entry.cycle          = cycle;
+    entry.register_index = register_index;
+    entry.base           = 0;
+    entry.a              = bank_source(0);
+    entry.b              = bank_source(0);
+    entry.c              = bank_source(0);
+    entry.rotation       = 0;
+    entry.bf16           = 1'b0;
+    entry.round_zero     = 1'b0;
+    entry.neg_prod       = 1'b0;
+    entry.neg_add        = 1'b0;
+    return entry;
+  endfunction
+
+  task automatic load_integers(int register_index, int cycle);
+    steps.push_back(new_step(STEP_LOAD_INTEGERS, register_index, cycle));
+  endtask
+
+  task automatic load_wide(int register_index, int cycle, int base);
+    step_t entry;
+    entry      = new_step(STEP_LOAD_WIDE, register_index, cycle);
+    entry.base = base;
+    steps.push_back(entry);
+  endtask
+
+  task automatic load_bf16(int register_index, int cycle);
+    steps.push_back(new_step(STEP_LOAD_BF16, register_index, cycle));
+  endtask
+
+  task automatic store_register(int register_index, int cycle);
+    steps.push_back(new_step(STEP_STORE, register_index, cycle));
+  endtask
+
+  // operation numbers follow the order of the FMA steps
+  task automatic fma(output int operation, input int start, int dest,
+                     source_t a, source_t b, source_t c, int rotation = 0,
+                     bit bf16 = 1'b0, bit round_zero = 1'b0, bit neg_prod = 1'b0, bit neg_add = 1'b0);
+    step_t entry;
+    entry            = new_step(STEP_FMA, dest, start);
+    entry.a          = a;
+    entry.b          = b;
+    entry.c          = c;
+    entry.rotation   = rotation;
+    entry.bf16       = bf16;
+    entry.round_zero = round_zero;
+    entry.neg_prod   = neg_prod;
+    entry.neg_add    = neg_add;
+    steps.push_back(entry);
+    operation = fma_steps;
+    fma_steps++;
+  endtask
+
+  task automatic schedule_program();
+    foreach (steps[k]) begin
+      case (steps[k].kind)
+        STEP_LOAD_INTEGERS: schedule_load_integers(steps[k].register_index, steps[k].cycle);
+        STEP_LOAD_WIDE:     schedule_load_wide(steps[k].register_index, steps[k].cycle, steps[k].base);
+        STEP_LOAD_BF16:     schedule_load_bf16(steps[k].register_index, steps[k].cycle);
+        STEP_STORE:         schedule_store(steps[k].register_index, steps[k].cycle);
+        default:            schedule_fma(steps[k].cycle, steps[k].register_index,
+                                         steps[k].a, steps[k].b, steps[k].c, steps[k].rotation,
+                                         steps[k].bf16, steps[k].round_zero,
+                                         steps[k].neg_prod, steps[k].neg_add);
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
   // Test program
   // ==========================================================================
 
   int first;
   int second;
+  int third;
   int fourth;
   int unused;
 
@@ -420,6 +557,8 @@ module vpu_lane_tb;
       end
     end
     operation_count = 0;
+    fma_steps       = 0;
+    steps.delete();
 
     // loads
     load_integers(8, 20);
@@ -445,34 +584,52 @@ module vpu_lane_tb;
     store_register(39, 96);
 
     // one operation on each pipe from the banks, the last with early reads
-    fma(unused, 0, 110, 11, bank_source(8), bank_source(9), bank_source(10));
-    fma(unused, 1, 111, 12, bank_source(16), bank_source(17), bank_source(18), .neg_add(1'b1));
-    fma(unused, 2, 112, 20, bank_source(13, 1'b1), bank_source(14), bank_source(15, 1'b1), .neg_prod(1'b1));
+    fma(unused, 110, 11, bank_source(8), bank_source(9), bank_source(10));
+    fma(unused, 111, 12, bank_source(16), bank_source(17), bank_source(18), .neg_add(1'b1));
+    fma(unused, 119, 20, bank_source(13, 1'b1), bank_source(14), bank_source(15, 1'b1), .neg_prod(1'b1));
     store_register(11, 130);
     store_register(12, 134);
     store_register(20, 138);
 
-    // dependent operations at distances 5, 8, 6 and 7, and a bank read at 10
-    fma(first, 0, 160, 50, bank_source(8), bank_source(9), bank_source(10));
-    fma(second, 1, 165, 51, forward_source(first), bank_source(17), bank_source(18));
-    fma(unused, 2, 168, 53, bank_source(16), forward_source(first), bank_source(15));
-    fma(fourth, 0, 171, 52, bank_source(13), bank_source(14), forward_source(second));
-    fma(unused, 1, 178, 54, forward_source(fourth), bank_source(9), bank_source(53));
-    store_register(50, 200);
-    store_register(51, 204);
-    store_register(52, 208);
-    store_register(53, 212);
-    store_register(54, 216);
+    // dependent operations at distances 6, 8, 7 and 5 across the pipes, and
+    // a bank read at 9
+    fma(first, 160, 50, bank_source(8), bank_source(9), bank_source(10));
+    fma(second, 166, 51, forward_source(first), bank_source(17), bank_source(18));
+    fma(third, 174, 52, bank_source(16), forward_source(second), bank_source(15));
+    fma(fourth, 181, 53, bank_source(13), bank_source(14), forward_source(third));
+    fma(unused, 186, 54, forward_source(fourth), bank_source(14), bank_source(50));
+    fma(unused, 190, 55, bank_source(53), bank_source(17), bank_source(16));
+    store_register(50, 206);
+    store_register(51, 210);
+    store_register(52, 214);
+    store_register(53, 218);
+    store_register(54, 222);
+    store_register(55, 226);
 
     // rounding modes, packed BF16, and a load between the pipe writes
-    fma(unused, 0, 240, 60, bank_source(24), bank_source(25), bank_source(26));
-    fma(unused, 1, 241, 61, bank_source(24), bank_source(25), bank_source(26), .round_zero(1'b1), .neg_add(1'b1));
-    fma(unused, 2, 242, 63, bank_source(37), bank_source(38), bank_source(39), .bf16(1'b1), .neg_prod(1'b1));
+    fma(unused, 240, 60, bank_source(24), bank_source(25), bank_source(26));
+    fma(unused, 241, 61, bank_source(24), bank_source(25), bank_source(26), .round_zero(1'b1), .neg_add(1'b1));
+    fma(unused, 248, 63, bank_source(37), bank_source(38), bank_source(39), .bf16(1'b1), .neg_prod(1'b1));
     load_integers(48, 248);
     store_register(60, 270);
     store_register(61, 274);
     store_register(63, 278);
     store_register(48, 282);
+
+    // rotated word orders, with forwarding and bank reads between them
+    fma(first, 300, 70, bank_source(8), bank_source(9), bank_source(10), .rotation(1));
+    fma(unused, 306, 71, forward_source(first), bank_source(9, 1'b1), bank_source(10), .rotation(1));
+    fma(unused, 308, 72, bank_source(37), bank_source(38), bank_source(39), .rotation(2),
+        .bf16(1'b1), .round_zero(1'b1));
+    fma(unused, 319, 73, bank_source(71), bank_source(14), bank_source(13), .rotation(3), .neg_add(1'b1));
+    fma(unused, 320, 74, bank_source(72), bank_source(38), bank_source(37), .rotation(3), .bf16(1'b1));
+    store_register(70, 340);
+    store_register(71, 344);
+    store_register(72, 348);
+    store_register(73, 352);
+    store_register(74, 356);
+
+    schedule_program();
   endtask
 
   // ==========================================================================
@@ -541,6 +698,19 @@ module vpu_lane_tb;
     checks      = 0;
     store_known = 1'b0;
     build_schedule();
+    for (int p = 0; p < FMA_PIPES; p++) begin
+      bit used;
+      used = 1'b0;
+      for (int c = 0; c < CYCLES; c++) begin
+        used |= schedule[c].pipe[p].valid;
+      end
+      if (!used) begin
+        bench_error($sformatf("pipe %0d has no operation", p));
+      end
+    end
+    if (FMA_PIPES == 2 && CMD_W != 158) begin
+      bench_error($sformatf("command word of %0d bits at two pipes, 158 expected", CMD_W));
+    end
     if (errors != 0) begin
       $fatal(1, "schedule has %0d errors", errors);
     end

@@ -4,6 +4,9 @@
 
 `timescale 1ns / 1ps
 
+// Inputs are driven with nonblocking assignments after each edge.
+/* verilator lint_off INITIALDLY */
+
 module vpu_load_path_tb;
 
   import vpu_pkg::*;
@@ -655,6 +658,8 @@ module vpu_load_path_tb;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("load path testbench failed");
+    end else begin
+      $display("PASS");
     end
     $finish;
   end

@@ -268,6 +268,8 @@ module vpu_op_input_tb;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $error("operation input testbench failed");
+    else
+      $display("PASS");
     $finish;
   end
 

@@ -277,7 +277,7 @@ module vpu_seq_tb;
 
   typedef struct packed {
     logic             valid;
-    logic [REG_W-1:0] register;
+    logic [REG_W-1:0] register_index;
     logic [1:0]       word;
     logic             half;
     logic [15:0]      version;
@@ -313,13 +313,13 @@ module vpu_seq_tb;
     for (int r = 0; r < REGS; r++) begin
       for (int w = 0; w < 4; w++) begin
         bank_data[bank_of(8'(r), 2'(w))][row_of(8'(r), 2'(w))] =
-          '{valid: 1'b1, register: 8'(r), word: 2'(w), half: 1'b0, version: 16'd0};
+          '{valid: 1'b1, register_index: 8'(r), word: 2'(w), half: 1'b0, version: 16'd0};
       end
     end
   end
 
   function automatic bit same_word(input token_t a, input token_t b);
-    same_word = a.valid && b.valid && a.register == b.register && a.word == b.word &&
+    same_word = a.valid && b.valid && a.register_index == b.register_index && a.word == b.word &&
                 a.version == b.version;
   endfunction
 
@@ -364,10 +364,13 @@ module vpu_seq_tb;
               next_obuf[k][lane_cmd.obuf[k].slot][h] = word_token;
               next_obuf[k][lane_cmd.obuf[k].slot][h].half = 1'(h);
             end
+          end else if (int'(lane_cmd.obuf[k].src) - 8 >= FMA_PIPES) begin
+            fail($sformatf("buffer %0d forwards from pipe %0d", k, int'(lane_cmd.obuf[k].src) - 8));
           end else begin
-            next_obuf[k][lane_cmd.obuf[k].slot][lane_cmd.obuf[k].half] =
-              result[lane_cmd.obuf[k].src - 4'd8];
-            if (!result[lane_cmd.obuf[k].src - 4'd8].valid) begin
+            int source_pipe;
+            source_pipe = int'(lane_cmd.obuf[k].src) - 8;
+            next_obuf[k][lane_cmd.obuf[k].slot][lane_cmd.obuf[k].half] = result[source_pipe];
+            if (!result[source_pipe].valid) begin
               fail($sformatf("buffer %0d forwards an empty result register", k));
             end
           end
@@ -386,28 +389,28 @@ module vpu_seq_tb;
           info    = fma_info[lane_cmd.pipe[p].dest];
           element = lane_cmd.pipe[p].elem;
           for (int k = 0; k < 3; k++) begin
-            token_t     operand;
-            logic [REG_W-1:0] register;
-            logic [15:0] expected;
-            logic        is_known;
+            token_t           operand;
+            logic [REG_W-1:0] source;
+            logic [15:0]      expected;
+            logic             is_known;
             operand  = obuf_data[3*p+k][element[1]][element[0]];
-            register = (k == 0) ? info.src_a : (k == 1) ? info.src_b : info.src_c;
+            source   = (k == 0) ? info.src_a : (k == 1) ? info.src_b : info.src_c;
             expected = (k == 0) ? info.version_a : (k == 1) ? info.version_b : info.version_c;
             is_known = info.known[k];
             checks++;
-            if (is_known && !(operand.valid && operand.register == register &&
+            if (is_known && !(operand.valid && operand.register_index == source &&
                               operand.word == element[2:1] && operand.half == element[0] &&
                               operand.version == expected)) begin
               fail($sformatf("pipe %0d element %0d of r%0d: input %0d holds r%0d.%0d.%0d v%0d, wants r%0d v%0d",
-                             p, element, lane_cmd.pipe[p].dest, k, operand.register, operand.word,
-                             operand.half, operand.version, register, expected));
+                             p, element, lane_cmd.pipe[p].dest, k, operand.register_index, operand.word,
+                             operand.half, operand.version, source, expected));
             end
           end
           if (lane_cmd.pipe[p].bf16 != info.flags[3] || lane_cmd.pipe[p].round_zero != info.flags[2] ||
               lane_cmd.pipe[p].neg_prod != info.flags[1] || lane_cmd.pipe[p].neg_add != info.flags[0]) begin
             fail($sformatf("pipe %0d carries the wrong operation flags", p));
           end
-          pipe_stage[p][0] <= '{valid: 1'b1, register: lane_cmd.pipe[p].dest, word: element[2:1],
+          pipe_stage[p][0] <= '{valid: 1'b1, register_index: lane_cmd.pipe[p].dest, word: element[2:1],
                                 half: element[0], version: version[lane_cmd.pipe[p].dest]};
         end
       end
@@ -417,8 +420,8 @@ module vpu_seq_tb;
         if (result[p].valid && result[p].half) begin
           write_t write;
           write.at = landing + 1;
-          write.bank = bank_of(result[p].register, result[p].word);
-          write.row  = row_of(result[p].register, result[p].word);
+          write.bank = bank_of(result[p].register_index, result[p].word);
+          write.row  = row_of(result[p].register_index, result[p].word);
           write.data = result[p];
           write.data.half = 1'b0;
           if (captured[write.bank]) begin
@@ -437,7 +440,7 @@ module vpu_seq_tb;
             write.at = landing + 1;
             write.bank = bank_of(load_dests[n], 2'(w));
             write.row  = row_of(load_dests[n], 2'(w));
-            write.data = '{valid: 1'b1, register: load_dests[n], word: 2'(w), half: 1'b0,
+            write.data = '{valid: 1'b1, register_index: load_dests[n], word: 2'(w), half: 1'b0,
                            version: load_versions[n]};
             if (captured[write.bank]) begin
               fail($sformatf("bank %0d write register captured twice by a load", write.bank));
@@ -530,10 +533,10 @@ module vpu_seq_tb;
         if (int'(st_word) != store_word_next) begin
           fail($sformatf("store word %0d out of order", st_word));
         end
-        if (info.known && !(strip_store.valid && strip_store.register == info.src &&
+        if (info.known && !(strip_store.valid && strip_store.register_index == info.src &&
                             strip_store.word == st_word && strip_store.version == info.version)) begin
           fail($sformatf("store of r%0d word %0d got r%0d.%0d v%0d, wants v%0d", info.src, st_word,
-                         strip_store.register, strip_store.word, strip_store.version, info.version));
+                         strip_store.register_index, strip_store.word, strip_store.version, info.version));
         end
         if (st_offset != info.offset || st_count != info.count) begin
           fail("store word carries the wrong offset or count");
@@ -707,6 +710,7 @@ module vpu_seq_tb;
     if (errors != 0) begin
       $fatal(1, "vpu_seq_tb failed");
     end
+    $display("PASS");
     $finish;
   end
 

@@ -4,6 +4,9 @@
 
 `timescale 1ns / 1ps
 
+// Inputs are driven with nonblocking assignments after each edge.
+/* verilator lint_off INITIALDLY */
+
 module vpu_store_path_tb;
 
   import vpu_pkg::*;
@@ -150,7 +153,8 @@ module vpu_store_path_tb;
   // Lines are written at edge T + 2 for a word seen in the station in cycle T
   // and T + 3 for the extra line after a store's last word. A line in the
   // buffer in cycle c is read in c when a credit is held or arrives, and is on
-  // the port in cycle c + 2.
+  // the port in cycle c + 2. A credit counts only when st_link_up was high
+  // both at the edge that sampled it and in the cycle it arrives.
   int   buffered;
   int   held;
   int   rows_ref;
@@ -245,7 +249,7 @@ module vpu_store_path_tb;
 
     read_last_cycle   = read;
     read_last_partial = read_partial;
-    credit_last_cycle = st_credit;
+    credit_last_cycle = st_credit && st_link_up;
   endtask
 
   // ==========================================================================
@@ -644,6 +648,8 @@ module vpu_store_path_tb;
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("store path testbench failed");
+    end else begin
+      $display("PASS");
     end
     $finish;
   end
