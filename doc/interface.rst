@@ -234,7 +234,8 @@ the reset pin rises. The first cycle in which ``op_ready`` can be high is the
 second ``vclk`` cycle after that release, with ``lr_link_up`` high. An AHB
 transfer whose address phase ends before the ``hclk`` release is ignored.
 When ``vrst_n`` falls during a transfer to a ``vclk`` register, the transfer
-ends with ERROR or OKAY and its read data is undefined.
+ends with ERROR or OKAY and its read data is undefined. A write cut so never
+takes effect after the domain leaves reset.
 
 7 AHB-Lite slave
 ================
@@ -305,6 +306,11 @@ lane. A bound counts ``vclk`` cycles from the edge of the first event to the
 edge of the second, so a bound of 5 from a handshake at edge ``E`` allows the
 first bank read to be captured at ``E + 5``. Section 6 of the plan derives
 each bound stage by stage.
+
+After a reset, and after ``lr_link_up`` rises again, the sequencer issues
+nothing in the 16 cycles that follow the first cycle in which ``op_ready`` can
+be high, so that the lane pipes drain. An operation accepted in that time
+waits at issue until they end, and the bounds apply from then.
 
 ========================================================  =======  ===========================
 Latency                                                    Cycles   How the bench sees it

@@ -841,6 +841,7 @@ module vpu_quad_tb;
     run_segment(4, "conflicts equal registers");
     run_segment(5, "conflicts results");
     run_segment(6, "conflicts rewritten registers");
+    run_segment(7, "conflicts source in the bank of a pair");
     $display("# conflict rates: FP32 FMAs per cycle between the 9th and the 5th last handshake of each segment");
     $display("FIGURE conflict_pair_fma_per_cycle %.3f", segment_rate(1));
     $display("FIGURE conflict_bank_fma_per_cycle %.3f", segment_rate(2));
@@ -1150,6 +1151,39 @@ module vpu_quad_tb;
     wait_credits(128, $sformatf("vrst_n recovery %0d", iteration));
   endtask
 
+  // A CTRL write of COUNT_EN cut by a vrst_n pulse over a single vclk edge,
+  // which falls delay hclk edges and phase x 0.25 ns after the address phase.
+  // The write was issued before the reset, which clears CTRL, so CTRL must
+  // read 0 once the domain is back, whichever answer the transfer got.
+  task automatic short_reset_write(input int delay, input int phase, inout int answers [2]);
+    logic [31:0] data;
+
+    fork
+      begin
+        u_ahb.add(u_ahb.make(1, REG_CTRL, 32'h1));
+        u_ahb.execute();
+      end
+      begin
+        do begin
+          @(posedge hclk);
+        end while (!(ahb_hsel && ahb_htrans == HTRANS_NONSEQ && ahb_hready));
+        hclk_cycles(delay);
+        #(0.25 * phase);
+        vrst_n = 1'b0;
+        @(posedge vclk);
+        #0.3;
+        vrst_n = 1'b1;
+      end
+    join
+    check(u_ahb.result_list[0].done, "a CTRL write cut by a vrst_n pulse did not end");
+    answers[int'(u_ahb.result_list[0].error)]++;
+    wait_ready("short vrst_n pulse");
+    wait_credits(128, "short vrst_n pulse");
+    read_register(REG_CTRL, data);
+    check(data == 32'h0, $sformatf("CTRL reads %08h after a vrst_n pulse %0d hclk edges and %.2f ns into a write of 1",
+                                   data, delay, 0.25 * phase));
+  endtask
+
   task automatic run_resets();
     int          counts [3];
     int unsigned values [6];
@@ -1157,6 +1191,7 @@ module vpu_quad_tb;
     int unsigned after;
     int unsigned ops;
     int          landed;
+    int          answers [2];
     int          index;
     int          not_taken;
     logic [31:0] data;
@@ -1209,6 +1244,13 @@ module vpu_quad_tb;
       wait_credits(128, "vrst_n during an AHB read");
     end
     $display("# vrst_n fell inside the data phase of %0d of 4 counter reads", landed);
+
+    // short vrst_n pulses across a CTRL write, eight phases of hclk
+    answers = '{0, 0};
+    for (int iteration = 0; iteration < 48; iteration++) begin
+      short_reset_write(1 + iteration % 6, iteration / 6, answers);
+    end
+    $display("# short vrst_n pulses: %0d cut CTRL writes answered OKAY, %0d ERROR", answers[0], answers[1]);
 
     // hrst_n alone in mid-traffic, with a counter read in flight
     write_register(REG_CTRL, 32'h3);

@@ -6,6 +6,7 @@
 """Case files of the quad testbench, with store lines from the reference model."""
 
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -570,6 +571,25 @@ def conflicts():
         case.fma(213, bank[2], other[4], bank[8], gap=20)
         case.load(213, kind=HASH_FP32, gap=idle)
         case.store(213)
+
+    # Placement around busy read ports: the second FMA reads one register
+    # twice, the third consumes the first one's result with its other two
+    # sources equal, and the last reads the twice-read register again, in
+    # every source position and with several gaps.
+    case.seg(7)
+    twice, single = 13, 37
+    for register in (1, 7, twice, single):
+        case.load(register, kind=HASH_FP32)
+    for position in range(3):
+        for gaps in itertools.product((0, 1), (0, 2, 4), (0, 2, 4)):
+            operands = [other[0], 1]
+            operands.insert(position, twice)
+            case.fma(5, 7, 1, bank[0], gap=20)
+            case.fma(15, single, twice, twice, gap=gaps[0])
+            case.fma(10, 5, 7, 7, gap=gaps[1])
+            case.fma(2, *operands, gap=gaps[2])
+            case.store(2)
+            case.store(10)
     return case
 
 
