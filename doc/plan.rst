@@ -463,8 +463,9 @@ north edge through the north channel.
 The lane grid has M1 and M2 follow-pins, M5 straps every 2.7 um and M6 straps
 every 5.4 um with its pins on M6, and the memories join it from M4 through
 macro grids. The top has the same M5 and M6 straps over the strip, adds M7
-straps of 0.816 um every 5.4 um over the whole quad, joining the lanes' M6
-pins, and an M8 and M9 mesh of 2 um straps every 10 um. The quad is fed from a bump
+straps of 0.544 um every 2.7 um over the whole quad, joining the lanes' M6
+pins, and an M8 and M9 mesh of 2 um straps every 10 um. M7 takes no wider
+strap, since the kit allows M7 widths up to 0.544 um only (rule M7.W.2). The quad is fed from a bump
 array at 50 um pitch for each rail, with 16 um pads. Every bump row holds
 both rails, each VSS bump on the VSS strap nearest to 25 um east of a VDD
 bump, and every bump is centred on one of its rail's M9 straps. The analysis sources each rail at
