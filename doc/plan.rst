@@ -69,7 +69,7 @@ The lane contains the units listed below.
 Unit                   Function                                                        Cells
 =====================  =============================================================  =========
 Command decode         command station, bank read addresses, clock-gate enables        1,200
-Read crossbar          8 banks to 10 operand buffers of two 64-bit words each           4,600
+Read crossbar          8 banks to 7 operand buffers of two 64-bit words each            4,600
 FMA pipes              ``FMA_PIPES`` pipes of 4 stages, forwarding to every input      19,500
 Write path             result pairing, bank write registers, 4-to-1 write select      2,500
 Ports, feedthroughs    load and store stations, feedthrough repeaters                  1,700
@@ -168,8 +168,8 @@ register.
 =================  ===========  ====================  =========================
 Lane port          Edge         Width                 Function
 =================  ===========  ====================  =========================
-``cmd_in``         west         195                   command word
-``cmd_out``        east         195                   ``cmd_in``, buffered
+``cmd_in``         west         158                   command word
+``cmd_out``        east         158                   ``cmd_in``, buffered
 ``ld_in``          west         256 (slots 0 to 3)    load data, slot 0 is used
 ``ld_out``         east         192 (slots 0 to 2)    ``ld_in`` slots 1 to 3
 ``st_out``         west         256 (slots 0 to 3)    slot 0 is the lane store station
@@ -212,8 +212,10 @@ read port free, so that two sources equal modulo 8 can both be read. A third
 source in the same bank is read at ``S + 2i - 3``, which the two-word buffers
 allow, so an operation whose three sources share one bank needs no bubble.
 Writes of results and load words are reserved at issue in the bank write
-table. A buffer slot captures at most once per cycle, so a forwarded element
-never meets a bank word in one slot.
+table. The command word gives each operand buffer one source a cycle, so a
+buffer captures at most once per cycle and a forwarded element never meets a
+bank word in one buffer. The first capture of an operation follows the last
+capture of the operation before it on the same pipe.
 
 The cycle model of the sequencer and banks (``model/cycle_model.py``) runs
 this policy on 20,000 operations whose destinations come from a shuffled free
@@ -340,19 +342,19 @@ inputs of lane 3) are tied at the top.
 
 The buses crossing a partition boundary are listed below with their worst
 slack from flat timing of the routed quad with each lane's netlist and
-extracted parasitics (own flat timing script, commit eec4a5c), setup at SS
+extracted parasitics (own flat timing script, run r09), setup at SS
 and hold at FF in functional mode.
 
 =========  ===================  =====  ======  =============  =======================  =========  ========
 Bus        Direction            Width  Layers  Stations       Feedthrough slots        Setup, ps  Hold, ps
 =========  ===================  =====  ======  =============  =======================  =========  ========
-``cmd_``   strip to every lane  158    M4, M6  strip, lane    whole word, every lane   +400.2     +55.0
-``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +570.1     +62.7
+``cmd_``   strip to every lane  158    M4, M6  strip, lane    whole word, every lane   +401.8     +57.6
+``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +592.9     +55.0
                                                               lane 1 slots 2 to 3,
                                                               lane 2 slot 3
-``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +720.6     +58.9
-``scan_``  north channel        5      M5      none           none                     +327.1     +72.2
-``rst_n``  strip to lanes       1      M5      one a lane     none                     +702.4     +89.1
+``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +696.0     +54.3
+``scan_``  north channel        5      M5      none           none                     +292.7     +68.6
+``rst_n``  strip to lanes       1      M5      one a lane     none                     +700.2     +90.9
 ``vclk``   north channel        1      M5      none           none                     ..         ..
 =========  ===================  =====  ======  =============  =======================  =========  ========
 
@@ -387,16 +389,15 @@ Lane port                                  Input, ps   Output, ps
 ===========
 
 The quad is a rectangle with the strip at its west end and the four lanes in a
-row east of it, all in orientation R0. The outline follows from the first
-synthesis at two pipes at 56% starting utilization per partition (standard
-cells and macros over the core), counted with scan flops: the lane's core of
-62.64 x 139.32 um holds 4,585.7 um2 of cells and 2,247 um2 of memories, 56.6%
-with scan flops, and the strip region 53.7%. The height is fixed by the bank
-columns (four memories of 33.6 um each and their halos) and the width follows
-from the area. The mirrored bank column stands 24 nm (half an M5 pitch) east
-of its grid position, because the router's vias onto the pins of mirrored
-memories otherwise break M4 spacing to the memory's own supply ends. The
-top's M5 and M6 straps stop 1.08 um short of every lane.
+row east of it, all in orientation R0. The height is fixed by the bank columns
+(four memories of 33.6 um each and their halos) and the width of each
+partition follows from its synthesized area (section 9.1). The mirrored bank
+column stands 24 nm (half an M5 pitch) east of its grid position, because the
+router's vias onto the pins of mirrored memories otherwise break M4 spacing to
+the memory's own supply ends. The top's M5 and M6 straps stop 1.08 um short of
+every lane.
+
+The regions below make up the outline.
 
 ==================  ================  ==========================================================
 Region              Size, um          Contents, west to east
@@ -406,11 +407,11 @@ Lane                63.72 x 140.40    interface band (stations, feedthrough buff
                                       operand buffers, write path, FMA pipes stacked north to
                                       south), bank column E (banks 4 to 7, pins west), east band
                                       of feedthrough buffers
-Strip               73.5 x 140.4      west band (link registers, port buffers), load-return
+Strip               75.60 x 140.40    west band (link registers, port buffers), load-return
                                       buffer column (pins west), store buffer column (pins east),
                                       east band (rotator, merge, sequencer, AHB block, stations)
-Channels            6 wide            straight lane-to-lane wires, tie cells, M7 straps
-North channel       about 8 tall      clock spine, reset stations, scan stitching
+Channels            6.048 wide        straight lane-to-lane wires, tie cells, M7 straps
+North channel       8.10 tall         clock spine, reset stations, scan stitching
 East channel        3.24 wide         tie cells of lane 3's unused store inputs
 Quad                358.45 x 149.04   all lanes in R0
 ==================  ================  ==========================================================
@@ -419,6 +420,42 @@ Quad                358.45 x 149.04   all lanes in R0
 its west edge. The lanes' ``vclk``, ``rst_n``, ``scan_en`` and scan pins are on
 their north edges. Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9
 carry only power.
+
+9.1 Outline at RTL freeze
+-------------------------
+
+The outline is derived from the synthesis of the frozen RTL at SS (16,810
+cells in the lane, 23,716 in the top besides the lanes) at a starting
+utilization of 56% per partition. The area counts standard cells and
+memories, with every flop counted as the scan flop that replaces it. The
+width is the area over 0.56 and over the height, rounded up to a step of
+1.08 um. Tap cells are left out of the area and give about one more point.
+
+The table gives each partition's derivation.
+
+=========  ================  ===========  =========  ==========  =============  ===========  ===========
+Partition  Cells with scan,  Memories,    Total,     Height, um  Width at 56%,  Core width,  Utilization
+           um2               um2          um2                    um             um
+=========  ================  ===========  =========  ==========  =============  ===========  ===========
+Lane       2,601.4           2,247.2      4,848.5    139.32      62.15          62.64        55.6%
+Strip      3,653.9           2,247.2      5,901.0    140.40      75.05          75.60        55.6%
+=========  ================  ===========  =========  ==========  =============  ===========  ===========
+
+The lane's die adds a margin of 0.54 um on each side to its core. The quad's
+core is the strip, four lanes with a 6.048 um channel west of each and the
+3.24 um east channel, under the 8.10 um north channel, and its die adds a
+margin of 0.27 um on each side. The dies follow.
+
+===========  ===================================================  ===========  ===========  ==============
+Level        Core width, um                                       Die width    Die height   Die area, um2
+===========  ===================================================  ===========  ===========  ==============
+Lane         62.64                                                63.72        140.40       8,946.3
+Quad         75.60 + 4 x (6.048 + 63.72) + 3.24 = 357.91           358.45       149.04       53,423.7
+===========  ===================================================  ===========  ===========  ==============
+
+These die areas are the goals on ``die_area_um2`` of the two levels from RTL
+freeze on.
+
 
 10 Clocks, resets and scan
 ==========================

@@ -8,9 +8,10 @@ Run records
 =============
 
 Every run that decided something has a record in this folder. The table
-lists them with the stage reached. Timing is at SS with ideal clocks before
-the clock tree. Overflow and DRC counts start with global and detailed
-routing, which no run has reached yet.
+lists them with the stage reached. Setup is at SS and hold at FF, with ideal
+clocks before the clock tree and from the sign-off command once a run reaches
+it. DRC counts the sign-off deck's judged markers, and the area is that of
+standard cells.
 
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 Run    Commit      Level   Stage reached    WNS, ps   TNS, ps     Hold, ps  Overflow  DRC    Area, um2        Decided
@@ -27,8 +28,13 @@ r06    7745b42     quad    routed, GDS      +36.4     0           +7.4 FF   0   
 r07    3576325     lane    sign-off         +34.9     0           +11.2 FF  0         0      2,866.8          M5 straps at 2.7 um, port buffers
 r08    8334772     lane    SIGNOFF PASS     +39.8     0           +8.6 FF   0         0      2,940.3          late-forwarding tests, lane signed off
 r08    37969bd     quad    sign-off         +52.4     0           +10.4 FF  0         0      4,599.1          drop 4.4 and 7.6%, three grid changes
+r09    aa5adfe     lane    SIGNOFF PASS     +39.8     0           +8.6 FF   0         0      2,940.3          same layout, GDS without timestamps
+r09    aa5adfe     quad    sign-off         +46.9     0           +10.5 FF  0         105    4,531.1          tap source buffers, skew 98 to 54 ps
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the
-tree. The area of r03 is standard-cell area (the quad's includes the four
+tree. Overflow counts tracks over the real capacity; the quad's global route
+leaves about 330 tracks over the adjusted capacity (the 25% derating) near
+lane 0's north-west corner, none over the real one, and detailed routing
+ends clean. The area of r03 is standard-cell area (the quad's includes the four
 lanes as blocks).

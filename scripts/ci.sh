@@ -44,13 +44,14 @@ signoff_step() {
 
 step lock            signoff lock
 step model           python3 -m unittest model/test_model.py
+step unit            scripts/unit_tests.sh -j 4 -o build/ci/unit
 
 # ============================================================================
 # Function at both levels
 # ============================================================================
 
-step function-lane   signoff_step build/ci/function-lane signoff/lane.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff/lane
-step function-quad   signoff_step build/ci/function-quad signoff/quad.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff/quad
+step function-lane   signoff_step build/ci/function-lane signoff/lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/lane
+step function-quad   signoff_step build/ci/function-quad signoff/quad.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/quad
 
 # ============================================================================
 # Flow through placement, equivalence and floorplan targets
