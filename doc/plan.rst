@@ -342,19 +342,19 @@ inputs of lane 3) are tied at the top.
 
 The buses crossing a partition boundary are listed below with their worst
 slack from flat timing of the routed quad with each lane's netlist and
-extracted parasitics (own flat timing script, run r09), setup at SS
-and hold at FF in functional mode.
+extracted parasitics (own flat timing script on the netlists and parasitics
+of sign-off run r10), setup at SS and hold at FF in functional mode.
 
 =========  ===================  =====  ======  =============  =======================  =========  ========
 Bus        Direction            Width  Layers  Stations       Feedthrough slots        Setup, ps  Hold, ps
 =========  ===================  =====  ======  =============  =======================  =========  ========
-``cmd_``   strip to every lane  158    M4, M6  strip, lane    whole word, every lane   +401.8     +57.6
-``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +592.9     +55.0
+``cmd_``   strip to every lane  158    M4, M6  strip, lane    whole word, every lane   +402.2     +57.2
+``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +592.1     +53.9
                                                               lane 1 slots 2 to 3,
                                                               lane 2 slot 3
-``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +696.0     +54.3
-``scan_``  north channel        5      M5      none           none                     +292.7     +68.6
-``rst_n``  strip to lanes       1      M5      one a lane     none                     +700.2     +90.9
+``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +700.1     +53.2
+``scan_``  north channel        5      M5      none           none                     +302.6     +65.8
+``rst_n``  strip to lanes       1      M5      one a lane     none                     +694.1     +95.5
 ``vclk``   north channel        1      M5      none           none                     ..         ..
 =========  ===================  =====  ======  =============  =======================  =========  ========
 

@@ -28,3 +28,34 @@ lane,setup_slack_ns,0.039835
 lane,synth_cells,16810
 lane,timed_endpoints,14494
 lane,wire_length_um,192229
+quad,bench_bf16_fma_per_cycle,15.673
+quad,bench_chain_edges_per_fma,5
+quad,bench_conflict_bank_fma_per_cycle,7.273
+quad,bench_conflict_pair_fma_per_cycle,8.175
+quad,bench_conflict_phase_fma_per_cycle,7.849
+quad,bench_cycles,3415
+quad,bench_fma_per_cycle,7.784
+quad,bench_fma_pipes,2
+quad,bench_lat_bank_to_operand,1
+quad,bench_lat_credit_to_store_valid,3
+quad,bench_lat_fma_forward,5
+quad,bench_lat_fma_store_path,22
+quad,bench_lat_load_store_path,18
+quad,bench_lat_load_store_worst,18
+quad,bench_lat_load_to_bank_write,4
+quad,bench_lat_store_path,13
+quad,bench_stall_cycles,104
+quad,cell_area_um2,4559.63
+quad,core_area_um2,53149.9
+quad,die_area_um2,53423.7
+quad,excepted_endpoints,10520
+quad,exceptions,9
+quad,hold_slack_ns,0.009933
+quad,max_delays_ns,13.25
+quad,period_ns,1.25
+quad,power_mw,280.749
+quad,setup_slack_ns,0.05044
+quad,sustained_fma_margin,0.784
+quad,synth_cells,23716
+quad,timed_endpoints,22902
+quad,wire_length_um,234656
