@@ -10,8 +10,9 @@ r09: quad clock skew from the memory taps
 The own targets script measured a flat register skew of 98.0 ps at SS in the
 quad of r08, against 62.5 ps. The strip's registers alone spread from 358.9 to
 429.7 ps. r08 put the cause on the balance between the lanes and the strip,
-which was wrong. Arrivals taken at the tree stage of commit 88c13dd, on
-estimated wires, show the tree itself balanced and the memory taps spoiling it:
+which was wrong. Arrivals taken in the same scratch copy at the tree stage of commit 88c13dd,
+on estimated wires, show the tree itself balanced and the memory taps
+spoiling it:
 
 ==========================  ==========  ==========  ==========
 Strip registers, SS         Min, ps     Mean, ps    Max, ps
@@ -20,8 +21,10 @@ After the tree builder      392.4       394.8       400.0
 After the memory taps       396.1       431.8       462.4
 ==========================  ==========  ==========  ==========
 
-Seven of the eight taps had chosen one BUFx6f tree buffer of the right
-arrival, each with a wire of 34 to 104 um to its memory in the west band::
+A print of each tap's tree buffer, added to a scratch copy of the tree
+stage, showed that seven of the eight taps had chosen one BUFx6f tree buffer
+of the right arrival, each with a wire of 34 to 104 um to its memory in the
+west band::
 
     TAPNODE u_store_path.g_buffer\[3\]... node clkbuf_4_0__f_vclk BUFx6f_ASAP7_75t_L
             arrival 271.9 distance 104.2 um fanout 16
