@@ -69,7 +69,8 @@ The lane contains the units listed below.
 Unit                   Function                                                        Cells
 =====================  =============================================================  =========
 Command decode         command station, bank read addresses, clock-gate enables        1,200
-Read crossbar          8 banks to 7 operand buffers of two 64-bit words each            4,600
+Read crossbar          8 banks to 10 operand buffers: nine of four 64-bit words, the   7,000
+                       store buffer of two sets of four words, read selects
 FMA pipes              ``FMA_PIPES`` pipes of 4 stages, forwarding to every input      19,500
 Write path             result pairing, bank write registers, 4-to-1 write select      2,500
 Ports, feedthroughs    load and store stations, feedthrough repeaters                  1,700
@@ -81,10 +82,10 @@ Ports, feedthroughs    load and store stations, feedthrough repeaters           
 The strip sends one command word per cycle, identical for all lanes, on
 ``cmd_in``. The lane registers it in its command station and acts on it in the
 following cycle, called the command cycle ``c`` below. The lane holds no
-scheduling state: every read, buffer load, pipe start and load write is
+scheduling state: every read, buffer capture, pipe start and load write is
 commanded, and only the pipes' own results follow from their start commands.
-The fields are defined by ``cmd_t`` in the RTL package, and the bit counts
-below are those at two pipes.
+The fields are defined by ``cmd_t`` in the RTL package, with the bit counts
+below at three pipes.
 
 ======================  ====  ========================================================================
 Field                   Bits  Action in command cycle ``c``
@@ -92,32 +93,34 @@ Field                   Bits  Action in command cycle ``c``
 ``rd_en[b]``            8     bank ``b`` captures read row ``rd_row[b]`` at the end of ``c``. Its data is
                               on the bank's output in cycle ``c + 1``
 ``rd_row[b]``           56    row of each bank read
-``obuf[k].en``          7     operand buffer ``k`` captures a value at the end of ``c``
-``obuf[k].src``         28    0 to 7: the whole 64-bit output of bank ``src`` in cycle ``c``. 8 + ``q``:
+``obuf[k].en``          10    operand buffer ``k`` captures a value at the end of ``c``
+``obuf[k].src``         40    0 to 7: the whole 64-bit output of bank ``src`` in cycle ``c``. 8 + ``q``:
                               the 32-bit result register of pipe ``q`` in cycle ``c``, written into
                               half ``half``
-``obuf[k].slot``        7     word slot (0 or 1) of the buffer that is written
-``obuf[k].half``        7     element half of the slot for a forwarded result
-``pipe[p].valid``       2     pipe ``p`` starts one element in ``c``
-``pipe[p].elem``        6     element index ``j`` (0 to 7) of the lane's eight. The operands are read
-                              from slot ``j[1]``, half ``j[0]`` of the pipe's three buffers
-``pipe[p].bf16``        2     packed BF16 form
-``pipe[p].round_zero``  2     round toward zero
-``pipe[p].neg_prod``    2     negate the product
-``pipe[p].neg_add``     2     negate the addend
-``pipe[p].dest``        16    destination register
+``obuf[k].word``        30    word of the buffer that is written, ``{set, word}`` in the store buffer
+``obuf[k].half``        10    element half of the word for a forwarded result
+``pipe[p].valid``       3     pipe ``p`` starts one element in ``c``
+``pipe[p].elem``        9     element index ``j`` (0 to 7) of the lane's eight. The operands are
+                              element ``j`` (word ``j[2:1]``, half ``j[0]``) of the pipe's three
+                              buffers
+``pipe[p].bf16``        3     packed BF16 form
+``pipe[p].round_zero``  3     round toward zero
+``pipe[p].neg_prod``    3     negate the product
+``pipe[p].neg_add``     3     negate the addend
+``pipe[p].dest``        24    destination register
 ``ld_en``               1     the lane load station holds word ``ld_word`` of register ``ld_dest`` in
                               ``c``
 ``ld_dest``             8     destination register of the load word
 ``ld_word``             2     word index of the load word
-``st_en``               1     the lane store station captures slot ``st_slot`` of the store buffer at
+``st_en``               1     the lane store station captures word ``st_word`` of the store buffer at
                               the end of ``c``
-``st_slot``             1     store buffer slot
+``st_word``             3     ``{set, word}`` of the store buffer
 ======================  ====  ========================================================================
 
-The command word is 158 bits wide at two pipes (195 at three). Operand buffers ``3p``,
-``3p + 1`` and ``3p + 2`` feed inputs a, b and c of pipe ``p``, and the last
-buffer (``OBUF_STORE``) feeds the store station.
+The command word is 217 bits wide. Operand buffers ``3p``, ``3p + 1`` and
+``3p + 2`` feed inputs a, b and c of pipe ``p``, and the last buffer
+(``OBUF_STORE``) feeds the store station. Each buffer captures at most one
+value a cycle, and the lane asserts it.
 
 4.3 Pipe timing
 ---------------
@@ -153,9 +156,18 @@ A dependent operation can start at ``S + 5`` by forwarding each result element
 into its operand buffer, which gives the fixed latency of 5. Forwarding serves
 starts from ``S + 5`` to ``S + 8``, and a start at ``S + 9`` or later reads
 the banks. The sequencer guarantees that no two writers address one bank write
-register in the same cycle, that no buffer slot is overwritten before its last
+register in the same cycle, that no buffer word is overwritten before its last
 use, and that a read never relies on the old-data behaviour of a word that is
 written in the same cycle.
+
+A word is used when the pipe's read select takes it into the first execute
+stage, in cycles ``S + 2i`` and ``S + 2i + 1`` for position ``i``, or when the
+store station takes it. A bank read captured at edge ``e`` puts its word into
+the buffer at the end of cycle ``e``. The read of a word may therefore be
+placed at any edge from the cycle in which the previous operation on that
+buffer last selects the word to the cycle before the word's own first
+selection. For operations that follow back to back on a pipe at one rotation
+this window is 7 cycles.
 
 4.4 Feedthroughs and slots
 --------------------------
@@ -205,32 +217,114 @@ Stations and ports   slot stations, link registers, port buffers, reset synchron
 ---------
 
 Operations issue in order, at most one per cycle, through two issue stages.
-An FMA is assigned to a pipe, a start cycle ``S`` up to 8 cycles ahead and a
-word rotation. For every source and word position ``i`` the read is placed at
-capture edge ``S + 2i - 1`` or ``S + 2i - 2``, whichever leaves the bank's
-read port free, so that two sources equal modulo 8 can both be read. A third
-source in the same bank is read at ``S + 2i - 3``, which the two-word buffers
-allow, so an operation whose three sources share one bank needs no bubble.
-Writes of results and load words are reserved at issue in the bank write
-table. The command word gives each operand buffer one source a cycle, so a
-buffer captures at most once per cycle and a forwarded element never meets a
-bank word in one buffer. The first capture of an operation follows the last
-capture of the operation before it on the same pipe.
+Stage 1 checks register order against the operations in flight (a writer
+waits for every earlier reader and writer of its register, and any operation
+waits one cycle for a producer still in stage 2) and assigns an FMA to a pipe
+and a start cycle ``S``. Each pipe holds at most two FMAs, the running one and
+one waiting behind it. The start is the earliest of the pipe's free cycle, the
+producers' readiness and the issue floor, which is 7 cycles after the stage-1
+cycle when the three position-0 words lie in three banks, 8 when two share a
+bank and 9 for three. A start more than 13 cycles after the stage-1 cycle
+stalls stage 1.
 
-The cycle model of the sequencer and banks (``model/cycle_model.py``) runs
-this policy on 20,000 operations whose destinations come from a shuffled free
-list, with one 32-element load and one store for every three FMAs. It
-sustains 7.43 FMAs per cycle at two pipes (target 7) and 8.99 at three
-(target 11). Without rotation the three-pipe figure is 7.86, and even with
-deeper contexts and separate store word fields it stays at 10.3, because read
-conflicts between pipes on eight single-read banks remain. The three-pipe
-target needs more bank read ports or deeper operand buffers, a change of the
-lane that this plan does not make, so ``FMA_PIPES`` is 2 (section 13).
+Stage 2 places the FMA's reads. It tries the four word rotations at once (or
+the producer's rotation when a source is forwarded) and keeps the lowest that
+fits. Words are placed by position and then by source (a, b, c), each at the
+earliest edge of its window (section 4.3) at which its bank's read port and its
+buffer's capture port are free, no sooner than 4 cycles after the decision and
+no sooner than the producer's word is readable. The result words are written at
+fixed edges, and their bank write ports must be free. When no rotation fits,
+the start moves on by 2 cycles and stage 2 tries again in the next cycle, which
+widens every window by one cycle.
 
-A load waits at issue until its rows are valid and the load path is free, and
-a store until the store buffer has the rows and strobe entries that section
-3.3 of the interface document asks for. Reservations of store rows and strobe
-entries are made at issue and count every store not yet sent.
+A store is placed whole in stage 2. It starts at ``T``, the later of the end of
+the store before it and 5 cycles after the decision, and the store station
+takes word ``w`` in cycle ``T + w``. The store buffer's two word sets alternate
+between stores, so each word's read window reaches back over the store before
+it. At most four stores are placed ahead of the station. A store that sends
+more lines than words leaves a free station cycle after its last word, in
+which the store path writes its extra line.
+
+A load waits at stage 2 while four loads wait for the load path, or while its
+first buffer read could not come within 14 cycles of the decision. Four consecutive
+first reads are tried at once for free bank write ports. A load also waits
+at issue until its rows are valid and the load path is free, and a store until
+the store buffer has the rows and strobe entries that section 3.3 of the
+interface document asks for. Reservations of store rows and strobe entries
+are made at issue and count every store not yet sent.
+
+The sequencer keeps three reservation tables: one read port per bank and
+edge, one capture port per operand buffer and edge (forwarded captures
+included), and one write port per bank and edge. The cycle model of the
+sequencer and banks (``model/cycle_model.py``) and the RTL share this policy
+and its values, and the sequencer's unit testbench holds the RTL to the
+model's issue cycle for every operation.
+
+5.2.1 Sustained workload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The throughput figure is taken on a streaming kernel as a compiler schedules
+it for this machine, at the stated rate of one 256-bit load and one 256-bit
+store a cycle. Iteration ``n`` loads ``x`` and ``y`` from two arrays, computes
+``p = a x + y``, ``q = b y + x`` and ``r = p q + c`` with the loop constants
+``a``, ``b`` and ``c`` in registers, and stores ``p`` and ``r``. Operations
+issue in the order load ``x``, FMA ``p``, load ``y``, FMA ``q``, store ``p``,
+FMA ``r``, store ``r``, software-pipelined so that every source was written at
+least ``D`` operations earlier. Loads and stores move 32 elements at offset 0
+(arrays aligned to a line), so each moves four lines. Destinations come from a
+shuffled free list, and a register returns to the end of the list when its
+last reader has issued. The cache returns every line ahead of its load and
+grants store credit without delay.
+
+``D`` follows from the fixed latencies and the full issue rate of 7
+operations in 8 cycles. An FMA that stage 1 takes in cycle ``t`` starts at
+``t + 7`` at the earliest, and its last word is readable from its bank at
+``S + 14``, that is ``t + 21``. A reader taken in cycle ``t'`` makes its first
+bank read at ``t' + 5``, so it finds every word in the bank when
+``t' >= t + 16``. A load's last word is readable by ``t + 13``, which is
+sooner. Sixteen cycles at the full issue rate are 14 operation slots, so
+``D`` = 14.
+
+Two further mixes are reported beside the target and are not held to it: the
+kernel at half the link rate (load ``x``, ``p = a x + b``, ``q = p x + c``,
+store ``r``, ``r = q p + x``) and the kernel's mix of operations with each
+source taken at random from the 4th to the 24th most recent write.
+
+The cycle model gives the figures below on 3,000 iterations (run record r11).
+A lost issue slot is a cycle in which the operation at the head of the queue
+does not issue, and the FMAs per cycle below the peak of 12 are shared among
+the causes in proportion to their slots.
+
+=========================  ===========  ===========  ===============
+Cause of a lost slot       Target       Half rate    Short distance
+=========================  ===========  ===========  ===============
+source not ready           0.00         0.00         0.45
+bank read                  0.11         0.02         0.50
+buffer port                0.02         0.00         0.05
+bank write                 0.09         0.02         0.59
+pipe busy                  0.16         0.12         0.74
+load line not valid        0.00         0.00         0.00
+store buffer full          0.00         0.00         0.00
+issue                      0.00         0.00         0.00
+load path busy             0.13         0.00         0.56
+register order             0.00         0.00         0.00
+store order                0.00         0.00         1.07
+FMAs per cycle             **11.50**    11.83        8.04
+=========================  ===========  ===========  ===============
+
+Load lines not valid and a full store buffer cost nothing because the cache
+of these runs is ideal. In the target run the load path reads 0.96 lines a
+cycle and the store path writes 0.96, so the load path is the next limit, and
+pipe busy counts cycles in which both contexts of every pipe are taken. The
+short-distance mix loses most to sources that are not ready and to stores
+that wait for them, since a source 4 operations back is not written yet.
+
+A second word set in the FMA buffers (windows of 15 cycles, two operations
+waiting per pipe) gains 0.12 FMAs per cycle, below the 3% that would justify
+it, and a separate in-order queue for loads and stores loses 0.06, so neither
+is built. A result word that may wait one cycle for its bank write port gains
+0.30, and is left out to keep the write path and the scoreboard's readiness
+fixed.
 
 5.3 Load path
 -------------
@@ -538,27 +632,15 @@ in, is within 5% of the period (no worse than -62 ps).
 
 The lane was planned at about 29,500 cells and the top at 14,000, about
 132,000 in all, with ``FMA_PIPES`` set to 2 or 3 to come nearest 30,000 cells
-per lane. The sustained target follows as 4 x ``FMA_PIPES`` - 1 FMAs per cycle
-(11 at three pipes, 7 at two).
+per lane. The first syntheses at SS gave 24,293 cells per lane at three pipes
+and 16,818 at two, so three pipes come nearest and ``FMA_PIPES`` is 3. The
+sustained target follows as 4 x ``FMA_PIPES`` - 1 = 11 FMAs per cycle.
 
-The first syntheses at SS gave the counts below (the run records name the
-runs).
-
-========================  ===========  ===========  ====================================
-Level                     Three pipes  Two pipes    Note
-========================  ===========  ===========  ====================================
-Lane                      24,293       16,818       8 memories besides
-Top (strip)               51,134       22,749       three pipes with the first sequencer
-Quad                      148,306      90,021       top plus four lanes
-========================  ===========  ===========  ====================================
-
-Three pipes come nearer 30,000 cells per lane, but the cycle model shows that
-they cannot sustain 11 FMAs per cycle on this lane (section 5.2), while two
-pipes sustain 7.43 against 7. ``FMA_PIPES`` is therefore 2, the accepted
-size, and the sustained target is 7. The strip is larger than planned: the
-sequencer takes about 11,000 cells against 4,000, the load path about 4,900
-against 2,500 and the store path about 5,300 against 3,200, mainly in 256-bit
-registers and the reservation tables.
+With whole-slice operand buffers the lane is planned at 28,000 to 32,000
+cells. The top came to about 23,000 cells at its first working synthesis,
+mainly in the sequencer's tables and the 256-bit registers of the load and
+store paths, so its planned size is corrected to 24,000 and the quad to about
+144,000.
 
 14 Verification
 ===============

@@ -10,6 +10,7 @@ import random
 import re
 
 BANKS = 8
+WORDS = 4
 OP_NOP, OP_FMA, OP_FMA_BF16, OP_LOAD, OP_STORE = 0, 1, 2, 3, 4
 
 # ============================================================================
@@ -21,8 +22,8 @@ OP_NOP, OP_FMA, OP_FMA_BF16, OP_LOAD, OP_STORE = 0, 1, 2, 3, 4
 # bank read is captured at M + 4.
 READ_FIRST = 4
 
-# Start S relative to the deciding cycle: 5 when every word-0 read is late,
-# 6 when a shared bank needs an early read, 7 for three sources in one bank.
+# Earliest start S relative to the stage-1 cycle plus one: 5 when the three
+# position-0 words lie in three banks, 6 when two share a bank, 7 for three.
 START_OFFSET = {3: 5, 2: 6, 1: 7}
 
 # A load decided in cycle M pulses ld_start in M + 1 at the earliest, so its
@@ -32,25 +33,47 @@ LOAD_FIRST = 2
 LOAD_WRITE = 5
 LOAD_READABLE = 7
 
-# An FMA started at S handles its word at position i (0 to 3) in cycles
-# S + 2i and S + 2i + 1, reads it at S + 2i - 1 (late) or S + 2i - 2 (early),
-# writes it into the bank write register at S + 2i + 6 and it is readable by a
-# read at S + 2i + 8. With rotation r the word at position i is (i + r) mod 4.
+# An FMA started at S selects the word at position i (0 to 3) in cycles
+# S + 2i and S + 2i + 1 (elements 2i and 2i + 1 enter the pipe), writes it into
+# the bank write register at S + 2i + 6, and it is readable by a read at
+# S + 2i + 8. With rotation r the word at position i is (i + r) mod 4.
 FMA_WRITE = 6
 FMA_READABLE = 8
+
+# A bank read captured at edge e puts the word into its operand buffer at the
+# end of cycle e, so the word can be selected from cycle e + 1 on. Edges below
+# are those of the reads; the buffer's capture port is counted at the same
+# edge. A forwarded element j of a producer started at T is captured from the
+# result register at the same point as a read at edge T + 4 + j.
+FORWARD_PORT = 4
 FORWARD_FIRST = 5
 FORWARD_LAST = 8
 
-# Three sources in one bank: source k is read at S + 2i - 1 - k, the third
-# one three cycles ahead, so no bubble is needed.
+# A store started at T selects word w into the lane store station in cycle
+# T + w.
 
-# A scoreboard entry stops counting once any later decision reads every word
-# from the banks: lookups from cycle S + 9 (FMA) or B + 5 (load) on.
-PENDING_FMA = 9
-PENDING_LOAD = 5
+# A scoreboard entry stops counting once every word of its register can be
+# read by any later decision: lookups from S + 10 (FMA) or B + 6 (load) on.
+PENDING_FMA = 10
+PENDING_LOAD = 6
 
 # An FMA context is kept until its last element start has been generated.
 CONTEXT_FMA = 6
+
+# Causes of a lost issue slot, in report order
+CAUSES = (
+    "source not ready",
+    "bank read",
+    "buffer port",
+    "bank write",
+    "pipe busy",
+    "load line not valid",
+    "store buffer full",
+    "issue",
+    "load path busy",
+    "register order",
+    "store order",
+)
 
 
 def lines_of(offset, count):
@@ -88,8 +111,18 @@ class Op:
     def is_fma(self):
         return self.opcode in (OP_FMA, OP_FMA_BF16)
 
+    def is_memory(self):
+        return self.opcode in (OP_LOAD, OP_STORE)
+
     def writes_register(self):
         return self.is_fma() or self.opcode == OP_LOAD
+
+    def reads(self):
+        if self.is_fma():
+            return self.src
+        if self.opcode == OP_STORE:
+            return self.src[:1]
+        return ()
 
     def word(self):
         value = (self.opcode & 0xF) << 92
@@ -106,13 +139,112 @@ class Op:
         return value
 
 
-def sustained_workload(seed, count, nearest, farthest):
-    """Three FMAs to one load and one store, on renamed registers.
+# ============================================================================
+# Workloads
+# ============================================================================
 
-    Destinations come from a shuffled free list, and a register returns to the
-    list when its architectural register is written again. Sources are the
-    registers written by the nearest to farthest most recent writing operations.
-    """
+# Minimum distance in operations between a write and its first read in the
+# streaming kernel, derived in the plan (section 5.2) from the fixed latencies
+# and the full issue rate of 7 operations in 8 cycles.
+KERNEL_DISTANCE = 14
+
+# The kernels as a compiler writes one iteration: (name, opcode, sources).
+# Sources name earlier values of the same iteration or the loop constants
+# A, B and C. Loads and stores move 32 elements at offset 0 (arrays aligned to
+# a line), so each moves four lines.
+KERNEL_FULL = (
+    ("x", OP_LOAD, ()),
+    ("p", OP_FMA, ("x", "A", "y")),
+    ("y", OP_LOAD, ()),
+    ("q", OP_FMA, ("y", "B", "x")),
+    ("sp", OP_STORE, ("p",)),
+    ("r", OP_FMA, ("p", "q", "C")),
+    ("sr", OP_STORE, ("r",)),
+)
+
+KERNEL_HALF = (
+    ("x", OP_LOAD, ()),
+    ("p", OP_FMA, ("x", "A", "B")),
+    ("q", OP_FMA, ("p", "x", "C")),
+    ("sr", OP_STORE, ("r",)),
+    ("r", OP_FMA, ("q", "p", "x")),
+)
+
+
+def kernel_stages(kernel, distance):
+    """Software-pipeline stage of each operation of the kernel.
+
+    The operation at position k of the kernel, stage s, of iteration n issues
+    at index (n + s) * len(kernel) + k. Each stage is the least that puts every
+    source at least `distance` operations before its reader."""
+    length = len(kernel)
+    position = {name: k for k, (name, _, _) in enumerate(kernel)}
+    stage = {}
+    pending = list(kernel)
+    while pending:
+        for item in list(pending):
+            name, _, sources = item
+            inner = [s for s in sources if s in position]
+            if any(s not in stage for s in inner):
+                continue
+            least = 0
+            for s in inner:
+                while (stage[s] - 0) * length + position[s] + distance > \
+                        least * length + position[name]:
+                    least += 1
+            stage[name] = least
+            pending.remove(item)
+    return stage
+
+
+def streaming_kernel(seed, iterations, kernel=KERNEL_FULL, distance=KERNEL_DISTANCE):
+    """Independent iterations of a kernel, software-pipelined so that every
+    source was written at least `distance` operations earlier. Registers come
+    from a shuffled free list and return to its end when their last reader
+    has issued."""
+    rng = random.Random(seed)
+    free = collections.deque(rng.sample(range(256), 256))
+    constants = {name: free.popleft() for name in ("A", "B", "C")}
+    stage = kernel_stages(kernel, distance)
+    length = len(kernel)
+    depth = max(stage.values())
+    slots = []
+    for n in range(iterations + depth):
+        for k, (name, opcode, sources) in enumerate(kernel):
+            iteration = n - stage[name]
+            if 0 <= iteration < iterations:
+                slots.append((iteration, name, opcode, sources))
+    # readers of each value, to free its register after the last one
+    last_reader = {}
+    for index, (iteration, name, opcode, sources) in enumerate(slots):
+        for source in sources:
+            if source not in constants:
+                last_reader[(iteration, source)] = index
+    value = {}
+    ops = []
+    tag = 0
+    for index, (iteration, name, opcode, sources) in enumerate(slots):
+        src = [constants[s] if s in constants else value[(iteration, s)] for s in sources]
+        if opcode == OP_LOAD:
+            dest = free.popleft()
+            ops.append(Op(index, OP_LOAD, dest, count=32, offset=0, tag=tag))
+            tag = (tag + 4) % 128
+            value[(iteration, name)] = dest
+        elif opcode == OP_STORE:
+            ops.append(Op(index, OP_STORE, src=(src[0], 0, 0), count=32, offset=0))
+        else:
+            dest = free.popleft()
+            ops.append(Op(index, OP_FMA, dest, src))
+            value[(iteration, name)] = dest
+        for s in sources:
+            if s not in constants and last_reader[(iteration, s)] == index:
+                free.append(value.pop((iteration, s)))
+    return ops
+
+
+def recent_sources_workload(seed, count, nearest, farthest, loads=2, stores=2, fmas=3):
+    """The kernel's mix of operations, with each source taken at random from
+    the registers written by the nearest to farthest most recent writes."""
     rng = random.Random(seed)
     physical = list(range(256))
     rng.shuffle(physical)
@@ -121,6 +253,7 @@ def sustained_workload(seed, count, nearest, farthest):
     written = collections.deque(rng.sample(physical[:64], farthest), maxlen=farthest)
     tag = 0
     ops = []
+    pattern = [OP_LOAD] * loads + [OP_STORE] * stores + [OP_FMA] * fmas
 
     def rename():
         arch = rng.randrange(64)
@@ -133,19 +266,17 @@ def sustained_workload(seed, count, nearest, farthest):
         return written[-rng.randint(nearest, farthest)]
 
     for index in range(count):
-        pick = rng.randrange(5)
-        if pick < 3:
+        pick = rng.choice(pattern)
+        if pick == OP_FMA:
             src = [source() for _ in range(3)]
             ops.append(Op(index, OP_FMA, rename(), src))
             written.append(ops[-1].dest)
-        elif pick == 3:
-            offset = rng.randrange(8)
-            ops.append(Op(index, OP_LOAD, rename(), count=32, offset=offset, tag=tag))
+        elif pick == OP_LOAD:
+            ops.append(Op(index, OP_LOAD, rename(), count=32, offset=0, tag=tag))
             written.append(ops[-1].dest)
-            tag = (tag + lines_of(offset, 32)) % 128
+            tag = (tag + 4) % 128
         else:
-            ops.append(Op(index, OP_STORE, src=(source(), 0, 0), count=32,
-                          offset=rng.randrange(8)))
+            ops.append(Op(index, OP_STORE, src=(source(), 0, 0), count=32, offset=0))
     return ops
 
 
@@ -188,22 +319,36 @@ def random_workload(seed, count, pool):
 class Policy:
     """Scheduling choices. The RTL is built with the same values."""
 
-    def __init__(self, rotations=4, horizon=8, depth=2, store_depth=4, store_window=4,
-                 load_depth=2, load_ahead=8, load_choices=3):
+    def __init__(self, rotations=4, horizon=12, depth=2, sets=1, store_sets=2,
+                 store_depth=4, load_depth=4, load_ahead=12, load_choices=4,
+                 latest=False, split=False, retry=2, lead=1, slip=0, store_lead=0,
+                 store_latest=False):
         self.rotations = rotations        # word orders tried at one start
-        self.horizon = horizon            # latest start, cycles after the stage-2 cycle
-        self.depth = depth                # FMA contexts per pipe
-        self.store_depth = store_depth    # stores waiting for reads
-        self.store_window = store_window  # read columns the store reader searches
+        self.horizon = horizon            # latest start, cycles after the stage-1 cycle
+        self.depth = depth                # FMA contexts per pipe, the running one included
+        self.sets = sets                  # word sets of each FMA operand buffer
+        self.store_sets = store_sets      # word sets of the store operand buffer
+        self.store_depth = store_depth    # stores placed and not yet through the station
         self.load_depth = load_depth      # loads waiting for ld_start
         self.load_ahead = load_ahead      # latest first B, cycles after the earliest
         self.load_choices = load_choices  # consecutive B tried at once
+        self.latest = latest              # a read takes the latest free edge of its window
+        self.split = split                # loads and stores issue from a queue of their own
+        self.retry = retry                # start step after a failed placement
+        self.lead = lead                  # cycles added to the earliest start
+        self.store_latest = store_latest  # a store read takes the latest free edge
+        self.store_lead = store_lead      # cycles added to a store's earliest start
+        self.slip = slip                  # cycles a result word may wait for its bank write
 
     def describe(self):
-        return ("%d rotations, horizon %d, %d contexts per pipe, %d store contexts, "
-                "store window %d, %d waiting loads, load ahead %d, %d load choices" % (
-                    self.rotations, self.horizon, self.depth, self.store_depth,
-                    self.store_window, self.load_depth, self.load_ahead, self.load_choices))
+        return ("%d rotations, horizon %d, %d contexts per pipe, %d word set%s per FMA buffer, "
+                "%d per store buffer, %d store contexts, %d waiting loads, load ahead %d, "
+                "%d load choices, reads %s in their window, %s" % (
+                    self.rotations, self.horizon, self.depth, self.sets,
+                    "" if self.sets == 1 else "s", self.store_sets, self.store_depth,
+                    self.load_depth, self.load_ahead, self.load_choices,
+                    "latest" if self.latest else "earliest",
+                    "memory operations from their own queue" if self.split else "single in-order issue"))
 
 
 # ============================================================================
@@ -212,9 +357,10 @@ class Policy:
 
 class Writer:
     """Scoreboard entry: an FMA (start S) or a load (first buffer read B)."""
-    __slots__ = ("dest", "kind", "time", "pipe", "rotation")
+    __slots__ = ("dest", "kind", "time", "pipe", "rotation", "slips")
 
-    def __init__(self, dest, kind, time, pipe=None, rotation=None):
+    def __init__(self, dest, kind, time, pipe=None, rotation=None, slips=(0, 0, 0, 0)):
+        self.slips = slips
         self.dest = dest
         self.kind = kind
         self.time = time
@@ -225,44 +371,43 @@ class Writer:
         """First read edge that returns the word."""
         if self.kind == "load":
             return self.time + LOAD_READABLE + word
-        return self.time + FMA_READABLE + 2 * ((word - self.rotation) % 4)
+        position = (word - self.rotation) % 4
+        return self.time + FMA_READABLE + 2 * position + self.slips[position]
 
 
 class Context:
     """An FMA on its pipe, kept for command generation."""
-    __slots__ = ("op", "writer", "forward", "edges")
+    __slots__ = ("op", "writer", "forward", "edges", "set")
 
-    def __init__(self, op, writer, forward, edges):
+    def __init__(self, op, writer, forward, edges, word_set):
         self.op = op
         self.writer = writer
         self.forward = forward
         self.edges = edges
+        self.set = word_set
 
 
 class Pipe:
-    def __init__(self):
+    def __init__(self, sets):
         self.contexts = []
         self.free = -100                  # earliest start of the next operation
-        self.last_capture = [-100] * 3    # last operand buffer capture, per input
-        self.slot_use = [-100] * 2        # last cycle a buffer slot is read
+        # last selection cycle of each word of each set of inputs a, b, c
+        self.last_select = [[[-100] * WORDS for _ in range(sets)] for _ in range(3)]
+        self.next_set = 0
         self.done = None                  # retired context, still in the scoreboard
 
 
 class StoreContext:
-    __slots__ = ("op", "producer", "words", "lines", "next")
+    __slots__ = ("op", "producer", "words", "lines", "start", "set", "edges")
 
-    def __init__(self, op, producer):
+    def __init__(self, op, producer, start, word_set, edges):
         self.op = op
         self.producer = producer
         self.words = store_words(op.count)
         self.lines = lines_of(op.offset, op.count)
-        self.next = 0
-
-    def ready(self):
-        """First read edge that returns the next word."""
-        if self.producer is None:
-            return -100
-        return self.producer.readable(self.next)
+        self.start = start
+        self.set = word_set
+        self.edges = edges
 
 
 class Decision:
@@ -278,6 +423,12 @@ class Decision:
         self.producer = producer
 
 
+class Failure(Exception):
+    def __init__(self, cause):
+        Exception.__init__(self, cause)
+        self.cause = cause
+
+
 # ============================================================================
 # Sequencer
 # ============================================================================
@@ -286,29 +437,36 @@ class Sequencer:
     def __init__(self, pipes, policy, trace=None):
         self.policy = policy
         self.trace = trace
-        self.pipes = [Pipe() for _ in range(pipes)]
+        self.pipe_count = pipes
+        self.pipes = [Pipe(policy.sets) for _ in range(pipes)]
         self.cycle = 0
-        self.reads = collections.defaultdict(set)
-        self.writes = collections.defaultdict(set)
+        self.reads = collections.defaultdict(set)     # edge -> banks read
+        self.writes = collections.defaultdict(set)    # edge -> banks written
+        self.ports = collections.defaultdict(set)     # edge -> buffers captured
         self.loads = []
         self.load_next = -100
         self.load_starts = []
-        self.stores = collections.deque()
-        self.store_last = -100
-        self.store_edges = set()
-        self.stage2 = None
+        self.load_lines = []
+        self.stores = []
+        self.store_free = -100
+        self.store_select = [[-100] * WORDS for _ in range(policy.store_sets)]
+        self.store_next_set = 0
+        self.stage2 = [None, None]                    # FMA side, memory side
         self.stats = collections.Counter()
+        self.lost = collections.Counter()
+        self.lost_by = collections.Counter()
         self.fma_starts = []
         self.pop_cycle = {}
         self.delay = collections.Counter()
-        self.peak_loads = 0
+        self.load_reads = 0
+        self.store_selects = 0
 
     def log(self, text):
         if self.trace is not None:
             self.trace.write("%6d %s\n" % (self.cycle, text))
 
     # ------------------------------------------------------------------------
-    # Scoreboard, as stage 1 sees it with the stage-2 operation committed
+    # Scoreboard, as stage 1 sees it with the stage-2 operations committed
     # ------------------------------------------------------------------------
 
     def writers(self, bypass):
@@ -318,11 +476,15 @@ class Sequencer:
             if pipe.done is not None and self.cycle < pipe.done.time + PENDING_FMA:
                 yield pipe.done
         yield from self.loads
-        if bypass is not None and bypass.op.is_fma():
-            # the rotation is chosen late in stage 2
-            yield Writer(bypass.op.dest, "fma", bypass.start, bypass.pipe, None)
-        if bypass is not None and bypass.op.opcode == OP_LOAD:
-            yield Writer(bypass.op.dest, "load", self.load_earliest() + self.policy.load_choices - 1)
+        for decision in bypass:
+            if decision is None:
+                continue
+            if decision.op.is_fma():
+                # the rotation is chosen late in stage 2
+                yield Writer(decision.op.dest, "fma", decision.start, decision.pipe, None)
+            if decision.op.opcode == OP_LOAD:
+                yield Writer(decision.op.dest, "load",
+                             self.load_earliest() + self.policy.load_choices - 1)
 
     def lookup(self, register, bypass):
         found = [entry for entry in self.writers(bypass) if entry.dest == register]
@@ -335,10 +497,9 @@ class Sequencer:
                 yield from context.op.src
         for store in self.stores:
             yield store.op.src[0]
-        if bypass is not None and bypass.op.is_fma():
-            yield from bypass.op.src
-        if bypass is not None and bypass.op.opcode == OP_STORE:
-            yield bypass.op.src[0]
+        for decision in bypass:
+            if decision is not None:
+                yield from decision.op.reads()
 
     def load_earliest(self):
         return max(self.cycle + LOAD_FIRST, self.load_next + 1)
@@ -350,58 +511,85 @@ class Sequencer:
     def stage1(self, op, bypass):
         if op.writes_register():
             if op.dest in set(self.readers(bypass)):
-                return None, "war"
+                return None, "register order"
             if self.lookup(op.dest, bypass) is not None:
-                return None, "waw"
+                return None, "register order"
         if op.opcode == OP_LOAD:
             return Decision(op), None
         if op.opcode == OP_STORE:
             # the stage-2 writer's base and rotation are known one cycle later
-            if bypass is not None and bypass.op.writes_register() and bypass.op.dest == op.src[0]:
-                return None, "store_raw"
-            return Decision(op, producer=self.lookup(op.src[0], bypass)), None
+            for decision in bypass:
+                if decision is not None and decision.op.writes_register() and \
+                        decision.op.dest == op.src[0]:
+                    return None, "source not ready"
+            producer = self.lookup(op.src[0], bypass)
+            if producer is not None and producer.rotation is None and producer.kind == "fma":
+                return None, "source not ready"
+            return Decision(op, producer=producer), None
 
         producers = [self.lookup(source, bypass) for source in op.src]
+        # a producer still in stage 2 has no rotation yet
+        if any(producer is not None and producer.kind == "fma" and producer.rotation is None
+               for producer in producers):
+            return None, "source not ready"
         banks = len({source % BANKS for source in op.src})
         triple = banks == 1
-        floor = self.cycle + 1 + START_OFFSET[banks]
+        floor = self.cycle + 1 + START_OFFSET[banks] + self.policy.lead
         best = None
+        cause = "pipe busy"
+        fma_bypass = bypass[0]
         for index, pipe in enumerate(self.pipes):
             occupied = len(pipe.contexts)
             free = pipe.free
-            last = list(pipe.last_capture)
-            if bypass is not None and bypass.op.is_fma() and bypass.pipe == index:
-                # the exact captures of the stage-2 operation come too late
+            if fma_bypass is not None and fma_bypass.pipe == index:
                 occupied += 1
-                free = bypass.start + 8
-                last = [free - 1] * 3
+                free = fma_bypass.start + 8
             if occupied >= self.policy.depth:
                 continue
-            # the third source of a triple reads before the pipe's previous reads end
-            bound = max(floor, free + (1 if triple else 0))
-            for k, producer in enumerate(producers):
-                extra = 2 if triple and k == 2 else 0
-                bound = max(bound, self.source_bound(producer, extra, last[k]))
+            ready = max([self.source_bound(producer) for producer in producers] + [-100])
+            bound = max(floor, free, ready)
             if bound - (self.cycle + 1) > self.policy.horizon:
+                if ready > max(floor, free):
+                    cause = "source not ready"
                 continue
             # a pipe idle since before this cycle counts as free now
             key = (bound, -max(free, self.cycle), index)
             if best is None or key < best[0]:
                 best = (key, index, bound)
         if best is None:
-            return None, "pipe"
+            return None, cause
         return Decision(op, best[1], best[2], triple, producers), None
 
     @staticmethod
-    def source_bound(producer, extra, last):
-        """Earliest start for one source. An FMA producer is taken as forwardable;
-        stage 2 moves the start on where it is not."""
+    def source_bound(producer):
+        """Earliest start for one source. An FMA producer is taken as
+        forwardable; stage 2 moves the start on where it is not."""
         if producer is None:
             return -100
         if producer.kind == "fma":
             return producer.time + FORWARD_FIRST
-        # word 0 is read late, at S - 1
-        return producer.readable(0) + 1 + extra
+        # word 0 at position 0 is read at S - 1 at the latest
+        return producer.readable(0) + 1
+
+    # ------------------------------------------------------------------------
+    # Reads inside their windows
+    # ------------------------------------------------------------------------
+
+    def pick_read(self, bank, buffer, low, high, taken, ports, latest):
+        """Edge of one word's read in [low, high]: its bank and its buffer's
+        capture port free. Raises Failure with the cause when there is none."""
+        if low > high:
+            raise Failure("window")
+        edges = range(high, low - 1, -1) if latest else range(low, high + 1)
+        bank_free = False
+        for edge in edges:
+            if bank in self.reads[edge] or (edge, bank) in taken:
+                continue
+            bank_free = True
+            if buffer in self.ports[edge] or (edge, buffer) in ports:
+                continue
+            return edge
+        raise Failure("buffer port" if bank_free else "bank read")
 
     # ------------------------------------------------------------------------
     # Stage 2: placement of an FMA
@@ -409,8 +597,7 @@ class Sequencer:
 
     def place(self, decision):
         pipe = self.pipes[decision.pipe]
-        # A producer still in stage 2 puts the start past the horizon, so an
-        # FMA reaches stage 2 only once its producers' rotations are known.
+        word_set = pipe.next_set
         assert all(producer is None or producer.kind == "load" or producer.rotation is not None
                    for producer in decision.producers)
         forced = None
@@ -421,91 +608,104 @@ class Sequencer:
             distance = decision.start - producer.time
             # the first capture is commanded like a read, so it is no sooner than M + 4
             if FORWARD_FIRST <= distance <= FORWARD_LAST and \
-               producer.time + FORWARD_FIRST > pipe.last_capture[k] and \
                producer.time + FORWARD_FIRST >= self.cycle + READ_FIRST and \
                (forced is None or forced == producer.rotation):
                 forced = producer.rotation
                 forward[k] = (producer.pipe, distance - FORWARD_FIRST)
         rotations = [forced] if forced is not None else range(self.policy.rotations)
+        cause = None
         for rotation in rotations:
-            placement = self.place_rotation(decision, rotation, forward)
-            if placement is not None:
-                return placement
-        return None
+            try:
+                return self.place_rotation(decision, rotation, forward, word_set), None
+            except Failure as failure:
+                cause = cause or failure.cause
+        return None, cause
 
-    def place_rotation(self, decision, rotation, forward):
+    def place_rotation(self, decision, rotation, forward, word_set):
         op = decision.op
         start = decision.start
-        pipe = self.pipes[decision.pipe]
-        for k in range(3):
-            if forward[k] is not None:
-                first = start - forward[k][1]
-                if first <= pipe.slot_use[rotation & 1] or \
-                   first + 2 <= pipe.slot_use[(rotation + 1) & 1]:
-                    return None
+        index = decision.pipe
+        pipe = self.pipes[index]
         taken = set()
+        ports = set()
         edges = [None, None, None]
-        for k, source in enumerate(op.src):
-            if forward[k] is not None:
+        # forwarded sources capture element j of the producer at port edge T + 4 + j
+        for k in range(3):
+            if forward[k] is None:
                 continue
-            producer = decision.producers[k]
-            offsets = [k] if decision.triple else [1, 0]
-            previous = pipe.last_capture[k]
-            chosen = []
-            for slot in range(4):
-                word = (slot + rotation) % 4
+            buffer = (index, k)
+            last = pipe.last_select[k][word_set]
+            first = start - forward[k][1] - FORWARD_FIRST + FORWARD_PORT
+            for j in range(8):
+                word = (j // 2 + rotation) % 4
+                edge = first + j
+                if edge < last[word] or buffer in self.ports[edge]:
+                    raise Failure("buffer port")
+                ports.add((edge, buffer))
+        # the other words by position, the order of their deadlines, and by source
+        for k in range(3):
+            edges[k] = [] if forward[k] is None else None
+        for position in range(WORDS):
+            word = (position + rotation) % 4
+            for k, source in enumerate(op.src):
+                if forward[k] is not None:
+                    continue
+                buffer = (index, k)
+                producer = decision.producers[k]
                 bank = (source + 2 * word) % BANKS
-                pick = None
-                for offset in offsets:
-                    edge = start + 2 * slot - 1 - offset
-                    if producer is not None and edge < producer.readable(word):
-                        continue
-                    if edge < self.cycle + READ_FIRST:
-                        continue
-                    if edge + 1 <= previous:
-                        continue
-                    if slot == 0 and edge + 1 <= pipe.slot_use[word & 1]:
-                        continue
-                    if bank in self.reads[edge] or (edge, bank) in taken:
-                        continue
-                    pick = edge
+                low = max(pipe.last_select[k][word_set][word], self.cycle + READ_FIRST)
+                if producer is not None:
+                    low = max(low, producer.readable(word))
+                high = start + 2 * position - 1
+                try:
+                    edge = self.pick_read(bank, buffer, low, high, taken, ports, self.policy.latest)
+                except Failure as failure:
+                    if failure.cause == "window":
+                        ready = producer is not None and producer.readable(word) > high
+                        raise Failure("source not ready" if ready else "buffer port")
+                    raise
+                edges[k].append(edge)
+                taken.add((edge, bank))
+                ports.add((edge, buffer))
+        writes = []
+        slips = []
+        for slot in range(4):
+            bank = (op.dest + 2 * ((slot + rotation) % 4)) % BANKS
+            for slip in range(self.policy.slip + 1):
+                edge = start + 2 * slot + FMA_WRITE + slip
+                if bank not in self.writes[edge] and (edge, bank) not in writes:
+                    writes.append((edge, bank))
+                    slips.append(slip)
                     break
-                if pick is None:
-                    return None
-                chosen.append(pick)
-                taken.add((pick, bank))
-                previous = pick + 1
-            edges[k] = chosen
-        writes = [(start + 2 * slot + FMA_WRITE, (op.dest + 2 * ((slot + rotation) % 4)) % BANKS)
-                  for slot in range(4)]
-        if any(bank in self.writes[edge] for edge, bank in writes):
-            return None
-        return rotation, taken, writes, forward, edges
+            else:
+                raise Failure("bank write")
+        return rotation, taken, ports, writes, forward, edges, word_set, slips
 
     def commit_fma(self, decision, placement):
-        rotation, taken, writes, forward, edges = placement
+        rotation, taken, ports, writes, forward, edges, word_set, slips = placement
         pipe = self.pipes[decision.pipe]
         for edge, bank in taken:
             assert bank not in self.reads[edge]
             self.reads[edge].add(bank)
+        for edge, buffer in ports:
+            assert buffer not in self.ports[edge]
+            self.ports[edge].add(buffer)
         for edge, bank in writes:
             assert bank not in self.writes[edge]
             self.writes[edge].add(bank)
         start = decision.start
         for k in range(3):
-            if forward[k] is not None:
-                pipe.last_capture[k] = start + 7 - forward[k][1]
-            else:
-                pipe.last_capture[k] = edges[k][3] + 1
-        pipe.slot_use[rotation & 1] = start + 5
-        pipe.slot_use[(rotation + 1) & 1] = start + 7
-        writer = Writer(decision.op.dest, "fma", start, decision.pipe, rotation)
-        pipe.contexts.append(Context(decision.op, writer, forward, edges))
+            for position in range(WORDS):
+                word = (position + rotation) % 4
+                pipe.last_select[k][word_set][word] = start + 2 * position + 1
+        pipe.next_set = (word_set + 1) % self.policy.sets
+        writer = Writer(decision.op.dest, "fma", start, decision.pipe, rotation, slips)
+        pipe.contexts.append(Context(decision.op, writer, forward, edges, word_set))
         pipe.free = start + 8
         self.fma_starts.append(start)
         self.stats["triple" if decision.triple else "fma"] += 1
-        self.log("fma %d pipe %d start %d rotation %d" % (
-            decision.op.index, decision.pipe, start, rotation))
+        self.log("fma %d pipe %d start %d rotation %d set %d" % (
+            decision.op.index, decision.pipe, start, rotation, word_set))
 
     # ------------------------------------------------------------------------
     # Stage 2: loads and stores
@@ -514,54 +714,75 @@ class Sequencer:
     def commit_load(self, decision):
         op = decision.op
         if sum(1 for start in self.load_starts if start > self.cycle) >= self.policy.load_depth:
-            return False
+            return "load path busy"
         earliest = self.load_earliest()
         if earliest > self.cycle + LOAD_FIRST + self.policy.load_ahead:
-            return False
+            return "load path busy"
         for base in range(earliest, earliest + self.policy.load_choices):
             writes = [(base + LOAD_WRITE + word, (op.dest + 2 * word) % BANKS) for word in range(4)]
             if all(bank not in self.writes[edge] for edge, bank in writes):
                 break
         else:
-            return False
+            return "bank write"
         for edge, bank in writes:
             self.writes[edge].add(bank)
         self.loads.append(Writer(op.dest, "load", base))
-        self.peak_loads = max(self.peak_loads, len(self.loads))
-        self.load_next = base - 1 + max(4, lines_of(op.offset, op.count))
+        lines = lines_of(op.offset, op.count)
+        self.load_next = base - 1 + max(4, lines)
         self.load_starts = [start for start in self.load_starts if start > self.cycle] + [base - 1]
+        self.load_lines.append((base, lines))
         self.stats["load"] += 1
         self.log("load %d base %d" % (op.index, base))
-        return True
+        return None
 
-    def store_read(self, decision, store_count):
-        """Reserve the next store word in the first free column of a short window."""
-        if store_count:
-            store = self.stores[0]
-        elif decision is not None and decision.op.opcode == OP_STORE:
-            store = StoreContext(decision.op, decision.producer)
-        else:
-            return None
-        word = store.next
-        bank = (store.op.src[0] + 2 * word) % BANKS
-        lower = max(self.cycle + READ_FIRST, store.ready(), self.store_last + 1)
-        for edge in range(self.cycle + READ_FIRST, self.cycle + READ_FIRST + self.policy.store_window):
-            if edge >= lower and bank not in self.reads[edge]:
-                break
-        else:
-            return store if not store_count else None
-        self.reads[edge].add(bank)
-        self.store_last = edge
-        # a last word that leaves an extra line is followed by a free cycle,
-        # in which the store path writes that line from its merge register
-        if store.next + 1 == store.words and store.lines > store.words:
-            self.store_last = edge + 1
-        self.store_edges.add(edge)
-        store.next += 1
-        self.log("store %d word %d edge %d" % (store.op.index, word, edge))
-        if store_count and store.next == store.words:
-            self.stores.popleft()
-        return store if not store_count else None
+    def place_store(self, decision):
+        """All words of a store: word w is selected at T + w, and its read lies
+        between the last selection of that word of the same set and T + w - 1."""
+        op = decision.op
+        if len(self.stores) >= self.policy.store_depth:
+            return "store order"
+        word_set = self.store_next_set
+        start = max(decision.start or -100, self.store_free,
+                    self.cycle + READ_FIRST + 1 + self.policy.store_lead)
+        decision.start = start
+        words = store_words(op.count)
+        producer = decision.producer
+        last = self.store_select[word_set]
+        taken = set()
+        ports = set()
+        edges = []
+        for word in range(words):
+            bank = (op.src[0] + 2 * word) % BANKS
+            low = max(last[word], self.cycle + READ_FIRST)
+            if producer is not None:
+                low = max(low, producer.readable(word))
+            high = start + word - 1
+            try:
+                edge = self.pick_read(bank, "store", low, high, taken, ports, self.policy.store_latest)
+            except Failure as failure:
+                if failure.cause == "window":
+                    ready = producer is not None and producer.readable(word) > high
+                    return "source not ready" if ready else "buffer port"
+                return failure.cause
+            edges.append(edge)
+            taken.add((edge, bank))
+            ports.add((edge, "store"))
+        for edge, bank in taken:
+            self.reads[edge].add(bank)
+        for edge, buffer in ports:
+            self.ports[edge].add(buffer)
+        for word in range(words):
+            last[word] = start + word
+        self.store_next_set = (word_set + 1) % self.policy.store_sets
+        lines = lines_of(op.offset, op.count)
+        # a store that leaves an extra line writes it in the cycle after its
+        # last word, so the station takes no word in that cycle
+        self.store_free = start + words + (1 if lines > words else 0)
+        self.stores.append(StoreContext(op, producer, start, word_set, edges))
+        self.store_selects += words
+        self.stats["store"] += 1
+        self.log("store %d start %d set %d edges %s" % (op.index, start, word_set, edges))
+        return None
 
     # ------------------------------------------------------------------------
     # One cycle
@@ -571,76 +792,98 @@ class Sequencer:
         cycle = self.cycle
         for pipe in self.pipes:
             while pipe.contexts and pipe.contexts[0].writer.time + CONTEXT_FMA <= cycle:
+                assert pipe.done is None or cycle >= pipe.done.time + PENDING_FMA or \
+                    pipe.done is pipe.contexts[0].writer
                 pipe.done = pipe.contexts.pop(0).writer
         self.loads = [entry for entry in self.loads if cycle < entry.time + PENDING_LOAD]
-        for table in (self.reads, self.writes):
+        self.stores = [store for store in self.stores if cycle < store.start + store.words]
+        for table in (self.reads, self.writes, self.ports):
             for edge in [edge for edge in table if edge < cycle]:
                 del table[edge]
 
-    def step(self, head):
-        """One cycle. Returns True when the head operation was taken."""
+    def commit(self, side):
+        """Stage 2 of one side. Returns the cause when its operation waits."""
+        decision = self.stage2[side]
+        if decision is None:
+            return None
+        op = decision.op
+        if op.is_fma():
+            placement, cause = self.place(decision)
+            if placement is not None:
+                self.commit_fma(decision, placement)
+                self.stage2[side] = None
+                return None
+            decision.start += self.policy.retry
+            self.delay[op.index] += 1
+            return cause
+        if op.opcode == OP_LOAD:
+            cause = self.commit_load(decision)
+        else:
+            cause = self.place_store(decision)
+            if cause is not None and cause not in ("store order",):
+                decision.start += self.policy.retry
+        if cause is None:
+            self.stage2[side] = None
+        return cause
+
+    def step(self, heads):
+        """One cycle. heads holds the head operation of each queue (one queue
+        unless loads and stores issue on their own). Returns the operations taken."""
         self.retire()
-        decision = self.stage2
-        store_count = len(self.stores)
+        bypass = list(self.stage2)
 
         # stage 1 sees the state at the start of the cycle
-        taken = False
-        result = None
-        if head is not None:
+        results = []
+        for side, head in enumerate(heads):
+            if head is None:
+                results.append((None, None))
+                continue
             if head.opcode not in (OP_FMA, OP_FMA_BF16, OP_LOAD, OP_STORE) or \
                (head.opcode == OP_STORE and store_words(head.count) == 0):
-                taken = True
+                results.append(("skip", None))
+                continue
+            result, reason = self.stage1(head, bypass)
+            results.append((result, reason))
+
+        # stage 2: the memory side places first and the FMA side around it
+        waits = {}
+        for side in (1, 0):
+            cause = self.commit(side)
+            if cause is not None:
+                waits[side] = cause
+
+        taken = []
+        for side, head in enumerate(heads):
+            if head is None:
+                continue
+            result, reason = results[side]
+            target = 1 if head.is_memory() else 0
+            if result == "skip":
+                taken.append(head)
+                continue
+            if result is None:
+                self.lost[reason] += 1
+                continue
+            # single issue keeps one operation in stage 2, split issue one a side
+            busy = [s for s in ([target] if self.policy.split else [0, 1])
+                    if self.stage2[s] is not None]
+            if busy:
+                cause = waits.get(busy[0], "issue")
+                self.lost[cause] += 1
+                held = self.stage2[busy[0]].op
+                self.lost_by[(cause, "fma" if held.is_fma() else
+                              "load" if held.opcode == OP_LOAD else "store")] += 1
             else:
-                result, reason = self.stage1(head, decision)
-                if result is None:
-                    self.stats["stall_" + reason] += 1
-
-        # st_offset and st_count also carry the store word of this cycle
-        store_commits = (decision is not None and decision.op.opcode == OP_STORE and
-                         store_count < self.policy.store_depth and
-                         self.cycle - 3 not in self.store_edges)
-
-        # the store reader goes first and stage 2 places around it
-        fresh = self.store_read(decision if store_commits else None, store_count)
-
-        committed = False
-        if decision is not None:
-            op = decision.op
-            if op.is_fma():
-                placement = self.place(decision)
-                if placement is not None:
-                    self.commit_fma(decision, placement)
-                    committed = True
-                else:
-                    decision.start += 1
-                    self.delay[op.index] += 1
-            elif op.opcode == OP_LOAD:
-                committed = self.commit_load(decision)
-            elif store_commits:
-                if fresh is None or fresh.next < fresh.words:
-                    self.stores.append(fresh or StoreContext(op, decision.producer))
-                self.stats["store"] += 1
-                committed = True
-            if committed:
-                self.stage2 = None
-            else:
-                self.stats["wait_" + ("fma" if op.is_fma() else
-                                      "load" if op.opcode == OP_LOAD else "store")] += 1
-
-        if result is not None:
-            if self.stage2 is None:
-                self.stage2 = result
-                taken = True
-            else:
-                self.stats["stall_stage2"] += 1
-        if taken:
+                self.stage2[target] = result
+                taken.append(head)
+        for head in taken:
             self.pop_cycle[head.index] = self.cycle
             self.log("pop %d" % head.index)
         self.cycle += 1
         return taken
 
     def busy(self):
-        return self.stage2 is not None or bool(self.stores)
+        return any(decision is not None for decision in self.stage2) or bool(self.stores)
 
 
 # ============================================================================
@@ -654,42 +897,94 @@ def run(ops, pipes, policy):
 
 
 def run_on(sequencer, ops):
-    position_ = 0
-    while position_ < len(ops) or sequencer.busy():
-        head = ops[position_] if position_ < len(ops) else None
-        if sequencer.step(head):
-            position_ += 1
+    """Issue in order; with split issue, loads and stores come from a queue of
+    their own, and an operation waits while an older one of the other queue
+    that shares a register with it has not issued."""
+    if not sequencer.policy.split:
+        position = 0
+        while position < len(ops) or sequencer.busy():
+            head = ops[position] if position < len(ops) else None
+            if sequencer.step([head]):
+                position += 1
+            if sequencer.cycle > 100 * len(ops) + 1000:
+                raise RuntimeError("no progress at cycle %d" % sequencer.cycle)
+        return
+    queues = [[op for op in ops if not op.is_memory()], [op for op in ops if op.is_memory()]]
+    positions = [0, 0]
+    issued = set()
+    while any(positions[side] < len(queues[side]) for side in (0, 1)) or sequencer.busy():
+        heads = []
+        for side in (0, 1):
+            head = queues[side][positions[side]] if positions[side] < len(queues[side]) else None
+            if head is not None and not order_free(head, queues[1 - side], positions[1 - side]):
+                sequencer.lost["register order"] += 1
+                head = None
+            heads.append(head)
+        for head in sequencer.step(heads):
+            side = 1 if head.is_memory() else 0
+            positions[side] += 1
+            issued.add(head.index)
         if sequencer.cycle > 100 * len(ops) + 1000:
             raise RuntimeError("no progress at cycle %d" % sequencer.cycle)
 
 
-def fma_per_cycle(sequencer, lanes=4):
-    """Elements started per cycle over the middle 90% of the run, for the quad."""
+def order_free(op, other, position, window=8):
+    """True when no older operation of the other queue, among the next
+    `window` that have not issued, shares a register with op. Beyond the
+    window an operation waits (the queue holds no more)."""
+    mine = set(op.reads()) | ({op.dest} if op.writes_register() else set())
+    for index in range(position, min(len(other), position + window)):
+        older = other[index]
+        if older.index > op.index:
+            return True
+        theirs = set(older.reads()) | ({older.dest} if older.writes_register() else set())
+        if mine & theirs:
+            return False
+    if position + window < len(other) and other[position + window - 1].index < op.index:
+        return False
+    return True
+
+
+def measure_window(sequencer):
     starts = sorted(sequencer.fma_starts)
     skip = len(starts) // 20
-    window = starts[skip:len(starts) - skip]
+    return starts[skip:len(starts) - skip]
+
+
+def fma_per_cycle(sequencer, lanes=4):
+    """Elements started per cycle over the middle 90% of the run, for the quad."""
+    window = measure_window(sequencer)
     if len(window) < 2:
         return 0.0
     return lanes * 8 * (len(window) - 1) / (window[-1] - window[0])
 
 
-def same_bank_report(ops, sequencer):
-    groups = collections.defaultdict(list)
-    for op in ops:
-        if op.is_fma():
-            distinct = len({source % BANKS for source in op.src})
-            groups[distinct].append(sequencer.delay[op.index])
-    total = sum(len(values) for values in groups.values())
-    delay = max(1, sum(sum(values) for values in groups.values()))
-    names = {3: "sources in three banks", 2: "two sources in one bank",
-             1: "three sources in one bank"}
-    lines = []
-    for distinct in (3, 2, 1):
-        values = groups.get(distinct, [])
-        if values:
-            lines.append("  %-26s %6d FMAs %5.1f%%  start delay %.2f cycles each, %5.1f%% of all" % (
-                names[distinct], len(values), 100.0 * len(values) / total,
-                sum(values) / len(values), 100.0 * sum(values) / delay))
+def line_rates(sequencer):
+    """Load lines read and store words selected per cycle over the FMA window."""
+    window = measure_window(sequencer)
+    if len(window) < 2:
+        return 0.0, 0.0
+    first, last = window[0], window[-1]
+    loads = sum(lines for base, lines in sequencer.load_lines if first <= base < last)
+    return loads / (last - first), sequencer.stats["store"] * 4 / max(1, sequencer.cycle)
+
+
+def loss_report(sequencer, pipes, lanes=4):
+    """Lost issue slots by cause, and the FMAs per cycle below the peak shared
+    among the causes in proportion to their slots."""
+    peak = lanes * pipes
+    measured = fma_per_cycle(sequencer, lanes)
+    total = sum(sequencer.lost.values())
+    lines = ["  lost issue slots by cause (%d in %d cycles; %.2f FMAs per cycle below the peak of %d):"
+             % (total, sequencer.cycle, peak - measured, peak)]
+    for cause in CAUSES:
+        slots = sequencer.lost.get(cause, 0)
+        share = (peak - measured) * slots / total if total else 0.0
+        lines.append("    %-20s %7d slots  %5.2f FMAs per cycle" % (cause, slots, share))
+    lines.append("    held in stage 2: " + ", ".join(
+        "%s %s %d" % (cause, kind, slots) for (cause, kind), slots in sorted(sequencer.lost_by.items())))
+    for cause in sorted(set(sequencer.lost) - set(CAUSES)):
+        lines.append("    %-20s %7d slots  UNKNOWN CAUSE" % (cause, sequencer.lost[cause]))
     return lines
 
 
@@ -715,43 +1010,79 @@ def package_pipes():
     return int(match.group(1))
 
 
+def workloads(seed, iterations):
+    return [
+        ("target", "streaming kernel, two loads and two stores with every three FMAs",
+         streaming_kernel(seed, iterations, KERNEL_FULL)),
+        ("half_rate", "streaming kernel, one load and one store with every three FMAs",
+         streaming_kernel(seed, iterations, KERNEL_HALF)),
+        ("short_distance", "kernel mix, sources from the 4th to the 24th most recent write",
+         recent_sources_workload(seed, iterations * 7, 4, 24)),
+    ]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--ops", type=int, default=20000)
+    parser.add_argument("--iterations", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--nearest", type=int, default=4)
-    parser.add_argument("--farthest", type=int, default=24)
-    parser.add_argument("--pipes", type=int, nargs="*", default=[3, 2])
-    parser.add_argument("--rotations", type=int, default=4,
-                        help="word orders tried at one start; 1 keeps words in order")
+    parser.add_argument("--pipes", type=int, nargs="*", default=[3])
+    parser.add_argument("--rotations", type=int, default=4)
+    parser.add_argument("--horizon", type=int, default=12)
+    parser.add_argument("--depth", type=int, default=2)
+    parser.add_argument("--sets", type=int, default=1)
+    parser.add_argument("--store-sets", type=int, default=2)
+    parser.add_argument("--store-depth", type=int, default=4)
+    parser.add_argument("--load-depth", type=int, default=4)
+    parser.add_argument("--latest", action="store_true", help="reads take the latest free edge")
+    parser.add_argument("--retry", type=int, default=2)
+    parser.add_argument("--lead", type=int, default=1)
+    parser.add_argument("--slip", type=int, default=0)
+    parser.add_argument("--store-lead", type=int, default=0)
+    parser.add_argument("--store-latest", action="store_true")
+    parser.add_argument("--load-choices", type=int, default=4)
+    parser.add_argument("--load-ahead", type=int, default=12)
+    parser.add_argument("--split", action="store_true", help="loads and stores from their own queue")
+    parser.add_argument("--only", help="run only this workload")
     parser.add_argument("--cases", help="folder for the testbench's operation lists")
     parser.add_argument("--case-pipes", type=int,
                         help="pipes of the cases, FMA_PIPES of the RTL package by default")
-    parser.add_argument("--trace", help="file for a trace of the 3-pipe run")
+    parser.add_argument("--trace", help="file for a trace of the first run")
     arguments = parser.parse_args()
 
-    policy = Policy(rotations=arguments.rotations)
-    ops = sustained_workload(arguments.seed, arguments.ops, arguments.nearest, arguments.farthest)
+    policy = Policy(rotations=arguments.rotations, horizon=arguments.horizon,
+                    depth=arguments.depth, sets=arguments.sets, store_sets=arguments.store_sets,
+                    store_depth=arguments.store_depth, load_depth=arguments.load_depth,
+                    latest=arguments.latest, split=arguments.split,
+                    retry=arguments.retry, lead=arguments.lead, slip=arguments.slip,
+                    store_lead=arguments.store_lead, load_choices=arguments.load_choices,
+                    load_ahead=arguments.load_ahead, store_latest=arguments.store_latest)
     print("policy: " + policy.describe())
-    print("workload: %d operations, seed %d, sources from the %d to %d most recent writes" % (
-        arguments.ops, arguments.seed, arguments.nearest, arguments.farthest))
+    print("kernel distance D = %d operations, seed %d, %d iterations" % (
+        KERNEL_DISTANCE, arguments.seed, arguments.iterations))
+    trace = open(arguments.trace, "w") if arguments.trace else None
     for pipes in arguments.pipes:
-        trace = open(arguments.trace, "w") if arguments.trace and pipes == 3 else None
-        sequencer = Sequencer(pipes, policy, trace)
-        run_on(sequencer, ops)
-        print("pipes %d  fma_per_cycle %.2f  target %d  %s" % (
-            pipes, fma_per_cycle(sequencer), 4 * pipes - 1,
-            "met" if fma_per_cycle(sequencer) >= 4 * pipes - 1 else "MISSED"))
-        print("  " + "  ".join("%s %d" % item for item in sorted(sequencer.stats.items())))
-        for line in same_bank_report(ops, sequencer):
-            print(line)
+        for name, text, ops in workloads(arguments.seed, arguments.iterations):
+            if arguments.only and name != arguments.only:
+                continue
+            sequencer = Sequencer(pipes, policy, trace)
+            trace = None
+            run_on(sequencer, ops)
+            value = fma_per_cycle(sequencer)
+            loads, stores = line_rates(sequencer)
+            label = "fma_per_cycle" if name == "target" else "fma_per_cycle_" + name
+            print("%s: %s, %d operations" % (name, text, len(ops)))
+            print("  FIGURE %s %.2f  pipes %d  peak %d  target %d  %s" % (
+                label, value, pipes, 4 * pipes, 4 * pipes - 1,
+                ("met" if value >= 4 * pipes - 1 else "MISSED") if name == "target" else "reported"))
+            print("  load lines per cycle %.3f  store lines per cycle %.3f" % (loads, stores))
+            for line in loss_report(sequencer, pipes):
+                print(line)
 
     if arguments.cases:
         os.makedirs(arguments.cases, exist_ok=True)
         case_pipes = arguments.case_pipes or package_pipes()
         cases = [
-            ("sustained", sustained_workload(arguments.seed, 4000, arguments.nearest,
-                                             arguments.farthest)),
+            ("sustained", streaming_kernel(arguments.seed, 600, KERNEL_FULL)),
             ("random", random_workload(arguments.seed, 4000, 24)),
             ("hazard", random_workload(arguments.seed + 1, 2000, 6)),
         ]
