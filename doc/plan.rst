@@ -96,7 +96,7 @@ Field                   Bits  Action in command cycle ``c``
 ``obuf[k].en``          10    operand buffer ``k`` captures a value at the end of ``c``
 ``obuf[k].src``         40    0 to 7: the whole 64-bit output of bank ``src`` in cycle ``c``. 8 + ``q``:
                               the 32-bit result register of pipe ``q`` in cycle ``c``, written into
-                              half ``half``
+                              half ``half`` (FMA buffers only)
 ``obuf[k].word``        30    word of the buffer that is written, ``{set, word}`` in the store buffer
 ``obuf[k].half``        10    element half of the word for a forwarded result
 ``pipe[p].valid``       3     pipe ``p`` starts one element in ``c``
@@ -107,6 +107,8 @@ Field                   Bits  Action in command cycle ``c``
 ``pipe[p].round_zero``  3     round toward zero
 ``pipe[p].neg_prod``    3     negate the product
 ``pipe[p].neg_add``     3     negate the addend
+``pipe[p].slip``        6     cycles (0 to 2) that the word completed by this element waits for its
+                              bank write, in the command of an odd element
 ``pipe[p].dest``        24    destination register
 ``ld_en``               1     the lane load station holds word ``ld_word`` of register ``ld_dest`` in
                               ``c``
@@ -117,7 +119,7 @@ Field                   Bits  Action in command cycle ``c``
 ``st_word``             3     ``{set, word}`` of the store buffer
 ======================  ====  ========================================================================
 
-The command word is 217 bits wide. Operand buffers ``3p``, ``3p + 1`` and
+The command word is 223 bits wide. Operand buffers ``3p``, ``3p + 1`` and
 ``3p + 2`` feed inputs a, b and c of pipe ``p``, and the last buffer
 (``OBUF_STORE``) feeds the store station. Each buffer captures at most one
 value a cycle, and the lane asserts it.
@@ -126,13 +128,14 @@ value a cycle, and the lane asserts it.
 ---------------
 
 An element started in cycle ``t`` is in the pipe's result register in cycle
-``t + 4``. A pipe writes a word when the element with ``j[0]`` = 1 is in its
-result register: the previous element is held in a pairing register, the word
-is captured by the bank write register of bank ``(dest + 2w) mod 8`` at the end
-of that cycle (``w`` = ``j[2:1]``, row ``4 (dest div 8) + w``), and the bank
-captures the write one edge later. A load word in the lane load station in
-cycle ``c`` is captured by the bank write register at the end of ``c`` in the
-same way.
+``t + 4``. A pipe completes a word when the element with ``j[0]`` = 1 is in its
+result register, with the previous element held in a pairing register. The
+word is captured by the bank write register of bank ``(dest + 2w) mod 8`` at
+the end of that cycle, or ``d`` cycles later (``d`` = 0 to 2, the command's
+slip), in which case it waits in the pipe's delay registers (``w`` =
+``j[2:1]``, row ``4 (dest div 8) + w``). The bank captures the write one edge
+after its write register. A load word in the lane load station in cycle ``c``
+is captured by the bank write register at the end of ``c`` in the same way.
 
 For an operation started on a pipe at cycle ``S`` (element ``j`` in cycle
 ``S + j``), the resulting times are listed below.
@@ -141,16 +144,13 @@ For an operation started on a pipe at cycle ``S`` (element ``j`` in cycle
 Event                                        Edge
 ===========================================  =========================
 element ``j`` in the result register          ``S + j + 4``
-word ``w`` in the bank write register         ``S + 2w + 6``
-word ``w`` written into the bank              ``S + 2w + 7``
-first read that returns word ``w``            read captured at ``S + 2w + 8``
+word ``w`` in the bank write register         ``S + 2w + 6 + d``
+word ``w`` written into the bank              ``S + 2w + 7 + d``
+first read that returns word ``w``            read captured at ``S + 2w + 8 + d``
 ===========================================  =========================
 
-An operation may take its words in one of four rotated orders: with
-rotation ``r`` the word at position ``i`` (handled in cycles ``S + 2i`` and
-``S + 2i + 1``) is word ``(i + r) mod 4``, and the times above then hold for
-positions. The element index in the command carries the word, so the lane
-needs no notice of the rotation.
+Every operation takes its words in order, word ``w`` in cycles ``S + 2w``
+and ``S + 2w + 1``.
 
 A dependent operation can start at ``S + 5`` by forwarding each result element
 into its operand buffer, which gives the fixed latency of 5. Forwarding serves
@@ -166,7 +166,7 @@ store station takes it. A bank read captured at edge ``e`` puts its word into
 the buffer at the end of cycle ``e``. The read of a word may therefore be
 placed at any edge from the cycle in which the previous operation on that
 buffer last selects the word to the cycle before the word's own first
-selection. For operations that follow back to back on a pipe at one rotation
+selection. For operations that follow back to back on a pipe
 this window is 7 cycles.
 
 4.4 Feedthroughs and slots
@@ -180,8 +180,8 @@ register.
 =================  ===========  ====================  =========================
 Lane port          Edge         Width                 Function
 =================  ===========  ====================  =========================
-``cmd_in``         west         158                   command word
-``cmd_out``        east         158                   ``cmd_in``, buffered
+``cmd_in``         west         223                   command word
+``cmd_out``        east         223                   ``cmd_in``, buffered
 ``ld_in``          west         256 (slots 0 to 3)    load data, slot 0 is used
 ``ld_out``         east         192 (slots 0 to 2)    ``ld_in`` slots 1 to 3
 ``st_out``         west         256 (slots 0 to 3)    slot 0 is the lane store station
@@ -224,18 +224,23 @@ and a start cycle ``S``. Each pipe holds at most two FMAs, the running one and
 one waiting behind it. The start is the earliest of the pipe's free cycle, the
 producers' readiness and the issue floor, which is 7 cycles after the stage-1
 cycle when the three position-0 words lie in three banks, 8 when two share a
-bank and 9 for three. A start more than 13 cycles after the stage-1 cycle
+bank and 9 for three. A start more than 11 cycles after the stage-1 cycle
 stalls stage 1.
 
-Stage 2 places the FMA's reads. It tries the four word rotations at once (or
-the producer's rotation when a source is forwarded) and keeps the lowest that
-fits. Words are placed by position and then by source (a, b, c), each at the
-earliest edge of its window (section 4.3) at which its bank's read port and its
-buffer's capture port are free, no sooner than 4 cycles after the decision and
-no sooner than the producer's word is readable. The result words are written at
-fixed edges, and their bank write ports must be free. When no rotation fits,
-the start moves on by 2 cycles and stage 2 tries again in the next cycle, which
-widens every window by one cycle.
+Stage 2 places the FMA's reads in one cycle. Each word is read at the
+earliest edge of the last 8 edges of its window (section 4.3) at which its
+bank's read port and its buffer's capture port are free, no sooner than 4
+cycles after the decision and no sooner than the producer's word is readable.
+The words are placed by position, the order of their deadlines, and the
+three reads of one position are placed side by side, each seeing the reads of
+the positions before it. Only sources equal modulo 8 share a bank at one
+position: of two such sources the first takes the earliest free edge and the
+second the latest, and three such sources take the edges of their own class
+modulo 3. Each result word is written at the first of the edges
+``S + 2i + 6`` to ``S + 2i + 8`` at which its bank's write port is free, and the
+delay goes to the lane with the word's odd element (section 4.2). When a
+placement fails, the start moves on by 2 cycles and stage 2 tries again in the
+next cycle, which widens every window by one cycle.
 
 A store is placed whole in stage 2. It starts at ``T``, the later of the end of
 the store before it and 5 cycles after the decision, and the store station
@@ -245,9 +250,9 @@ it. At most four stores are placed ahead of the station. A store that sends
 more lines than words leaves a free station cycle after its last word, in
 which the store path writes its extra line.
 
-A load waits at stage 2 while four loads wait for the load path, or while its
-first buffer read could not come within 14 cycles of the decision. Four consecutive
-first reads are tried at once for free bank write ports. A load also waits
+A load waits at stage 2 while five loads wait for the load path, or while its
+first buffer read could not come within 18 cycles of the decision. Six
+consecutive first reads are tried at once for free bank write ports. A load also waits
 at issue until its rows are valid and the load path is free, and a store until
 the store buffer has the rows and strobe entries that section 3.3 of the
 interface document asks for. Reservations of store rows and strobe entries
@@ -290,41 +295,43 @@ kernel at half the link rate (load ``x``, ``p = a x + b``, ``q = p x + c``,
 store ``r``, ``r = q p + x``) and the kernel's mix of operations with each
 source taken at random from the 4th to the 24th most recent write.
 
-The cycle model gives the figures below on 3,000 iterations (run record r11).
-A lost issue slot is a cycle in which the operation at the head of the queue
-does not issue, and the FMAs per cycle below the peak of 12 are shared among
-the causes in proportion to their slots.
+The cycle model gives the figures below on 3,000 iterations (run records r11
+and r12). A lost issue slot is a cycle in which the operation at the head of
+the queue does not issue, and the FMAs per cycle below the peak of 12 are
+shared among the causes in proportion to their slots.
 
 =========================  ===========  ===========  ===============
 Cause of a lost slot       Target       Half rate    Short distance
 =========================  ===========  ===========  ===============
-source not ready           0.00         0.00         0.45
-bank read                  0.11         0.02         0.50
-buffer port                0.02         0.00         0.05
-bank write                 0.09         0.02         0.59
-pipe busy                  0.16         0.12         0.74
+source not ready           0.00         0.00         0.78
+bank read                  0.12         0.02         0.76
+buffer port                0.04         0.01         0.20
+bank write                 0.01         0.01         0.08
+pipe busy                  0.25         0.14         0.86
 load line not valid        0.00         0.00         0.00
 store buffer full          0.00         0.00         0.00
 issue                      0.00         0.00         0.00
-load path busy             0.13         0.00         0.56
+load path busy             0.00         0.00         0.24
 register order             0.00         0.00         0.00
-store order                0.00         0.00         1.07
-FMAs per cycle             **11.50**    11.83        8.04
+store order                0.00         0.00         1.04
+FMAs per cycle             **11.58**    11.83        8.05
 =========================  ===========  ===========  ===============
 
 Load lines not valid and a full store buffer cost nothing because the cache
-of these runs is ideal. In the target run the load path reads 0.96 lines a
-cycle and the store path writes 0.96, so the load path is the next limit, and
-pipe busy counts cycles in which both contexts of every pipe are taken. The
-short-distance mix loses most to sources that are not ready and to stores
-that wait for them, since a source 4 operations back is not written yet.
+of these runs is ideal. Pipe busy counts cycles in which both contexts of
+every pipe are taken, so the issue has run ahead of the pipes, and its share
+is not lost work. In the target run the load path reads 0.97 lines a cycle
+and the store path writes 0.96, so the load path is the next limit. Seeds 2
+to 5 of the target run give 11.24 to 11.65. The short-distance mix loses most
+to sources that are not ready and to stores that wait for them, since a
+source 4 operations back is not written yet.
 
-A second word set in the FMA buffers (windows of 15 cycles, two operations
-waiting per pipe) gains 0.12 FMAs per cycle, below the 3% that would justify
-it, and a separate in-order queue for loads and stores loses 0.06, so neither
-is built. A result word that may wait one cycle for its bank write port gains
-0.30, and is left out to keep the write path and the scoreboard's readiness
-fixed.
+Placing all twelve reads one after another, with four rotations tried at
+once, reaches 11.50 without the write delay, but its placement misses the
+1.25 ns cycle by about 0.9 ns in synthesis (run record r12). A second word set
+in the FMA buffers, a separate in-order queue for loads and stores, and a
+placement spread over two cycles were modelled and not built (run records r11
+and r12).
 
 5.3 Load path
 -------------

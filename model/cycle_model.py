@@ -35,8 +35,9 @@ LOAD_READABLE = 7
 
 # An FMA started at S selects the word at position i (0 to 3) in cycles
 # S + 2i and S + 2i + 1 (elements 2i and 2i + 1 enter the pipe), writes it into
-# the bank write register at S + 2i + 6, and it is readable by a read at
-# S + 2i + 8. With rotation r the word at position i is (i + r) mod 4.
+# the bank write register at S + 2i + 6 + d, and it is readable by a read at
+# S + 2i + 8 + d, where d (0 to the policy's slip) is the word's write delay.
+# With rotation r the word at position i is (i + r) mod 4.
 FMA_WRITE = 6
 FMA_READABLE = 8
 
@@ -53,7 +54,8 @@ FORWARD_LAST = 8
 # T + w.
 
 # A scoreboard entry stops counting once every word of its register can be
-# read by any later decision: lookups from S + 10 (FMA) or B + 6 (load) on.
+# read by any later decision: lookups from S + 10 + slip (FMA) or B + 6
+# (load) on.
 PENDING_FMA = 10
 PENDING_LOAD = 6
 
@@ -319,10 +321,10 @@ def random_workload(seed, count, pool):
 class Policy:
     """Scheduling choices. The RTL is built with the same values."""
 
-    def __init__(self, rotations=4, horizon=12, depth=2, sets=1, store_sets=2,
-                 store_depth=4, load_depth=4, load_ahead=12, load_choices=4,
-                 latest=False, split=False, retry=2, lead=1, slip=0, store_lead=0,
-                 store_latest=False):
+    def __init__(self, rotations=1, horizon=10, depth=2, sets=1, store_sets=2,
+                 store_depth=4, load_depth=5, load_ahead=16, load_choices=6,
+                 latest=False, split=False, retry=2, lead=1, slip=2, store_lead=0,
+                 store_latest=False, reach=8, serial=False):
         self.rotations = rotations        # word orders tried at one start
         self.horizon = horizon            # latest start, cycles after the stage-1 cycle
         self.depth = depth                # FMA contexts per pipe, the running one included
@@ -336,18 +338,23 @@ class Policy:
         self.split = split                # loads and stores issue from a queue of their own
         self.retry = retry                # start step after a failed placement
         self.lead = lead                  # cycles added to the earliest start
-        self.store_latest = store_latest  # a store read takes the latest free edge
-        self.store_lead = store_lead      # cycles added to a store's earliest start
         self.slip = slip                  # cycles a result word may wait for its bank write
+        self.store_lead = store_lead      # cycles added to a store's earliest start
+        self.store_latest = store_latest  # a store read takes the latest free edge
+        self.reach = reach                # edges of a window searched, back from its end
+        self.serial = serial              # each FMA read sees every earlier pick of its placement
 
     def describe(self):
-        return ("%d rotations, horizon %d, %d contexts per pipe, %d word set%s per FMA buffer, "
+        return ("%d rotation%s, horizon %d, %d contexts per pipe, %d word set%s per FMA buffer, "
                 "%d per store buffer, %d store contexts, %d waiting loads, load ahead %d, "
-                "%d load choices, reads %s in their window, %s" % (
-                    self.rotations, self.horizon, self.depth, self.sets,
-                    "" if self.sets == 1 else "s", self.store_sets, self.store_depth,
+                "%d load choices, reads %s in the last %s edges of their window, %s, "
+                "retry %d, lead %d, write delay up to %d, %s" % (
+                    self.rotations, "" if self.rotations == 1 else "s", self.horizon, self.depth,
+                    self.sets, "" if self.sets == 1 else "s", self.store_sets, self.store_depth,
                     self.load_depth, self.load_ahead, self.load_choices,
-                    "latest" if self.latest else "earliest",
+                    "latest" if self.latest else "earliest", self.reach or "all",
+                    "one position after another" if not self.serial else "one word after another",
+                    self.retry, self.lead, self.slip,
                     "memory operations from their own queue" if self.split else "single in-order issue"))
 
 
@@ -473,7 +480,7 @@ class Sequencer:
         for pipe in self.pipes:
             for context in pipe.contexts:
                 yield context.writer
-            if pipe.done is not None and self.cycle < pipe.done.time + PENDING_FMA:
+            if pipe.done is not None and self.cycle < pipe.done.time + PENDING_FMA + self.policy.slip:
                 yield pipe.done
         yield from self.loads
         for decision in bypass:
@@ -575,12 +582,16 @@ class Sequencer:
     # Reads inside their windows
     # ------------------------------------------------------------------------
 
-    def pick_read(self, bank, buffer, low, high, taken, ports, latest):
+    def pick_read(self, bank, buffer, low, high, taken, ports, latest, allowed=None):
         """Edge of one word's read in [low, high]: its bank and its buffer's
         capture port free. Raises Failure with the cause when there is none."""
+        if self.policy.reach:
+            low = max(low, high - self.policy.reach + 1)
         if low > high:
             raise Failure("window")
         edges = range(high, low - 1, -1) if latest else range(low, high + 1)
+        if allowed is not None:
+            edges = [edge for edge in edges if allowed(edge)]
         bank_free = False
         for edge in edges:
             if bank in self.reads[edge] or (edge, bank) in taken:
@@ -642,11 +653,18 @@ class Sequencer:
                 if edge < last[word] or buffer in self.ports[edge]:
                     raise Failure("buffer port")
                 ports.add((edge, buffer))
-        # the other words by position, the order of their deadlines, and by source
+        # The other words go by position, the order of their deadlines. The
+        # three picks of one position are made side by side, each seeing the
+        # picks of the positions before it. Sources in one bank (equal
+        # modulo 8) would meet there: of a pair, the first takes the earliest
+        # free edge and the second the latest, and three take edges of their
+        # own class modulo 3. A serial policy lets every pick see all before it.
         for k in range(3):
             edges[k] = [] if forward[k] is None else None
         for position in range(WORDS):
             word = (position + rotation) % 4
+            before = set(taken)
+            before_ports = set(ports)
             for k, source in enumerate(op.src):
                 if forward[k] is not None:
                     continue
@@ -657,13 +675,24 @@ class Sequencer:
                 if producer is not None:
                     low = max(low, producer.readable(word))
                 high = start + 2 * position - 1
+                latest = self.policy.latest
+                allowed = None
+                seen, seen_ports = (taken, ports) if self.policy.serial else (before, before_ports)
+                group = [j for j in range(3)
+                         if forward[j] is None and op.src[j] % BANKS == source % BANKS]
+                if not self.policy.serial and len(group) == 2:
+                    latest = group.index(k) == 1
+                elif not self.policy.serial and len(group) == 3:
+                    allowed = lambda edge, rank=k: edge % 3 == rank
                 try:
-                    edge = self.pick_read(bank, buffer, low, high, taken, ports, self.policy.latest)
+                    edge = self.pick_read(bank, buffer, low, high, seen, seen_ports, latest, allowed)
                 except Failure as failure:
                     if failure.cause == "window":
                         ready = producer is not None and producer.readable(word) > high
                         raise Failure("source not ready" if ready else "buffer port")
                     raise
+                if (edge, bank) in taken:
+                    raise Failure("bank read")
                 edges[k].append(edge)
                 taken.add((edge, bank))
                 ports.add((edge, buffer))
@@ -792,7 +821,7 @@ class Sequencer:
         cycle = self.cycle
         for pipe in self.pipes:
             while pipe.contexts and pipe.contexts[0].writer.time + CONTEXT_FMA <= cycle:
-                assert pipe.done is None or cycle >= pipe.done.time + PENDING_FMA or \
+                assert pipe.done is None or cycle >= pipe.done.time + PENDING_FMA + self.policy.slip or \
                     pipe.done is pipe.contexts[0].writer
                 pipe.done = pipe.contexts.pop(0).writer
         self.loads = [entry for entry in self.loads if cycle < entry.time + PENDING_LOAD]
@@ -1026,21 +1055,23 @@ def main():
     parser.add_argument("--iterations", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--pipes", type=int, nargs="*", default=[3])
-    parser.add_argument("--rotations", type=int, default=4)
-    parser.add_argument("--horizon", type=int, default=12)
+    parser.add_argument("--rotations", type=int, default=1)
+    parser.add_argument("--horizon", type=int, default=10)
     parser.add_argument("--depth", type=int, default=2)
     parser.add_argument("--sets", type=int, default=1)
     parser.add_argument("--store-sets", type=int, default=2)
     parser.add_argument("--store-depth", type=int, default=4)
-    parser.add_argument("--load-depth", type=int, default=4)
+    parser.add_argument("--load-depth", type=int, default=5)
     parser.add_argument("--latest", action="store_true", help="reads take the latest free edge")
     parser.add_argument("--retry", type=int, default=2)
     parser.add_argument("--lead", type=int, default=1)
-    parser.add_argument("--slip", type=int, default=0)
+    parser.add_argument("--slip", type=int, default=2)
     parser.add_argument("--store-lead", type=int, default=0)
     parser.add_argument("--store-latest", action="store_true")
-    parser.add_argument("--load-choices", type=int, default=4)
-    parser.add_argument("--load-ahead", type=int, default=12)
+    parser.add_argument("--load-choices", type=int, default=6)
+    parser.add_argument("--load-ahead", type=int, default=16)
+    parser.add_argument("--reach", type=int, default=8, help="edges searched back from a window's end, 0 all")
+    parser.add_argument("--serial", action="store_true", help="each read sees every earlier pick")
     parser.add_argument("--split", action="store_true", help="loads and stores from their own queue")
     parser.add_argument("--only", help="run only this workload")
     parser.add_argument("--cases", help="folder for the testbench's operation lists")
@@ -1055,7 +1086,8 @@ def main():
                     latest=arguments.latest, split=arguments.split,
                     retry=arguments.retry, lead=arguments.lead, slip=arguments.slip,
                     store_lead=arguments.store_lead, load_choices=arguments.load_choices,
-                    load_ahead=arguments.load_ahead, store_latest=arguments.store_latest)
+                    load_ahead=arguments.load_ahead, store_latest=arguments.store_latest,
+                    reach=arguments.reach, serial=arguments.serial)
     print("policy: " + policy.describe())
     print("kernel distance D = %d operations, seed %d, %d iterations" % (
         KERNEL_DISTANCE, arguments.seed, arguments.iterations))
