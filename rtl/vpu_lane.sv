@@ -37,20 +37,26 @@ module vpu_lane
   // Command station
   // ==========================================================================
 
-  logic [BANKS-1:0]                    read_enable;
-  logic [BANKS-1:0][ROW_W-1:0]         read_row;
-  logic [OBUFS-1:0][BANKS-1:0]         bank_select;
-  logic [OBUFS-1:0][FMA_PIPES-1:0]     result_select;
-  logic [OBUFS-1:0][1:0][1:0]          capture;
-  pipe_cmd_t [FMA_PIPES-1:0]           pipe;
-  logic [FMA_PIPES-1:0][2:0][3:0]      operand_select;
-  logic                                load_enable;
-  logic [REG_W-1:0]                    load_dest;
-  logic [1:0]                          load_word;
-  logic                                store_enable;
-  logic                                store_slot;
+  // copies of the element select for each pipe input, one for each byte
+  localparam int SELECT_PARTS = 4;
 
-  vpu_lane_cmd u_cmd (
+  logic [BANKS-1:0]                                                read_enable;
+  logic [BANKS-1:0][ROW_W-1:0]                                     read_row;
+  logic [OBUFS-1:0][BANKS-1:0]                                     bank_select;
+  logic [OBUFS-1:0][FMA_PIPES-1:0]                                 result_select;
+  logic [OBUF_STORE-1:0][OBUF_WORDS-1:0][1:0]                      capture;
+  logic [STORE_WORDS-1:0][1:0]                                     store_capture;
+  pipe_cmd_t [FMA_PIPES-1:0]                                       pipe;
+  logic [FMA_PIPES-1:0][2:0][SELECT_PARTS-1:0][2*OBUF_WORDS-1:0]   operand_select;
+  logic                                                            load_enable;
+  logic [REG_W-1:0]                                                load_dest;
+  logic [1:0]                                                      load_word;
+  logic                                                            store_enable;
+  logic [2:0]                                                      store_word;
+
+  vpu_lane_cmd #(
+    .SELECT_PARTS   (SELECT_PARTS)
+  ) u_cmd (
     .clk            (vclk),
     .rst_n          (reset_n),
     .cmd_in         (cmd_in),
@@ -59,13 +65,14 @@ module vpu_lane
     .bank_select    (bank_select),
     .result_select  (result_select),
     .capture        (capture),
+    .store_capture  (store_capture),
     .pipe           (pipe),
     .operand_select (operand_select),
     .load_enable    (load_enable),
     .load_dest      (load_dest),
     .load_word      (load_word),
     .store_enable   (store_enable),
-    .store_slot     (store_slot)
+    .store_word     (store_word)
   );
 
   // ==========================================================================
@@ -96,9 +103,11 @@ module vpu_lane
   logic [FMA_PIPES-1:0][ELEM_W-1:0]    result;
   logic [FMA_PIPES-1:0]                result_valid;
   logic [OBUF_STORE-1:0][ELEM_W-1:0]   operand;
-  logic [1:0][WORD_W-1:0]              store_buffer;
+  logic [STORE_WORDS-1:0][WORD_W-1:0]  store_buffer;
 
-  vpu_lane_xbar u_xbar (
+  vpu_lane_xbar #(
+    .SELECT_PARTS   (SELECT_PARTS)
+  ) u_xbar (
     .clk            (vclk),
     .scan_en        (scan_en),
     .bank_data      (bank_data),
@@ -106,10 +115,51 @@ module vpu_lane
     .bank_select    (bank_select),
     .result_select  (result_select),
     .capture        (capture),
+    .store_capture  (store_capture),
     .operand_select (operand_select),
     .operand        (operand),
     .store_buffer   (store_buffer)
   );
+
+  // ==========================================================================
+  // Operand buffer checks
+  // ==========================================================================
+
+  // The checks wait for the first reset, so that a simulation that starts
+  // with every register unknown or at one is not judged. Only they read
+  // before_reset, and synthesis removes it.
+  logic before_reset;
+
+  always_ff @(posedge vclk) begin
+    if (!reset_n) begin
+      before_reset <= 1'b0;
+    end
+  end
+
+  // A buffer takes one source a cycle into one word, and a forwarded result
+  // into one half of it.
+  for (genvar k = 0; k < OBUFS; k++) begin : g_buffer_check
+    localparam int WORDS = (k == OBUF_STORE) ? STORE_WORDS : OBUF_WORDS;
+
+    logic [WORDS-1:0][1:0] halves;
+    logic [WORDS-1:0]      words;
+
+    if (k == OBUF_STORE) begin : g_store
+      assign halves = store_capture;
+    end else begin : g_fma
+      assign halves = capture[k];
+    end
+
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+      assign words[w] = |halves[w];
+    end
+
+    single_capture : assert property (@(posedge vclk)
+                                      disable iff (reset_n !== 1'b1 || before_reset !== 1'b0)
+                                      $onehot0(words)
+                                      && $onehot0({bank_select[k], result_select[k]})
+                                      && (~|result_select[k] || $onehot0(halves)));
+  end
 
   // ==========================================================================
   // FMA pipes
@@ -117,6 +167,7 @@ module vpu_lane
 
   logic [FMA_PIPES-1:0][REG_W-1:0]     start_dest;
   logic [FMA_PIPES-1:0][2:0]           start_elem;
+  logic [FMA_PIPES-1:0][1:0]           start_slip;
 
   for (genvar p = 0; p < FMA_PIPES; p++) begin : g_pipe
     vpu_fma_pipe u_fma (
@@ -137,6 +188,7 @@ module vpu_lane
 
     assign start_dest[p] = pipe[p].dest;
     assign start_elem[p] = pipe[p].elem;
+    assign start_slip[p] = pipe[p].slip;
   end
 
   // ==========================================================================
@@ -151,6 +203,7 @@ module vpu_lane
     .scan_en      (scan_en),
     .start_dest   (start_dest),
     .start_elem   (start_elem),
+    .start_slip   (start_slip),
     .result_valid (result_valid),
     .result       (result),
     .load_enable  (load_enable),
@@ -177,7 +230,7 @@ module vpu_lane
     .st_in        (st_in),
     .load_data    (load_data),
     .store_enable (store_enable),
-    .store_slot   (store_slot),
+    .store_word   (store_word),
     .store_buffer (store_buffer)
   );
 

@@ -5,22 +5,22 @@
 module vpu_lane_ports
   import vpu_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         scan_en,
+  input  logic                                clk,
+  input  logic                                scan_en,
 
   // lane buses
-  input  logic [CMD_W-1:0]             cmd_in,
-  output logic [CMD_W-1:0]             cmd_out,
-  input  logic [LINE_W-1:0]            ld_in,
-  output logic [LINE_W-WORD_W-1:0]     ld_out,
-  output logic [LINE_W-1:0]            st_out,
-  input  logic [LINE_W-WORD_W-1:0]     st_in,
+  input  logic [CMD_W-1:0]                    cmd_in,
+  output logic [CMD_W-1:0]                    cmd_out,
+  input  logic [LINE_W-1:0]                   ld_in,
+  output logic [LINE_W-WORD_W-1:0]            ld_out,
+  output logic [LINE_W-1:0]                   st_out,
+  input  logic [LINE_W-WORD_W-1:0]            st_in,
 
   // lane side
-  output logic [WORD_W-1:0]            load_data,
-  input  logic                         store_enable,
-  input  logic                         store_slot,
-  input  logic [1:0][WORD_W-1:0]       store_buffer
+  output logic [WORD_W-1:0]                   load_data,
+  input  logic                                store_enable,
+  input  logic [2:0]                          store_word,
+  input  logic [STORE_WORDS-1:0][WORD_W-1:0]  store_buffer
 );
 
   // ==========================================================================
@@ -53,7 +53,7 @@ module vpu_lane_ports
   );
 
   always_ff @(posedge store_clk) begin
-    store_data <= store_buffer[store_slot];
+    store_data <= store_buffer[store_word];
   end
 
   assign st_out = {st_in, store_data};
