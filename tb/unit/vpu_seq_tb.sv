@@ -10,6 +10,13 @@ module vpu_seq_tb;
   localparam int MAX_OPS    = 8192;
   localparam int HOLD       = 16;
 
+  // cycles after a flush in which commands issued before it still act
+  localparam int FLUSH_TAIL = 3;
+
+  // cycles after a flush in which a delayed word may have lost the writer
+  // that it waited for
+  localparam int FLUSH_WRITES = 12;
+
   // ==========================================================================
   // Device
   // ==========================================================================
@@ -54,6 +61,7 @@ module vpu_seq_tb;
   string           case_path;
   bit              latency_mode;
   bit              starve;
+  bit              trace;
   int              flush_at;
   int              flush_length;
   int              errors;
@@ -68,6 +76,9 @@ module vpu_seq_tb;
     errors++;
     if (errors <= 20) begin
       $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    if (errors == 1000) begin
+      $fatal(1, "vpu_seq_tb stopped after %0d errors", errors);
     end
   endtask
 
@@ -89,6 +100,7 @@ module vpu_seq_tb;
     latency_mode = $test$plusargs("latency");
     // starving: load rows and store rows come and go at random
     starve       = $test$plusargs("starve");
+    trace        = $test$plusargs("trace");
     if (!$value$plusargs("flush_at=%d", flush_at)) flush_at = -1;
     if (!$value$plusargs("flush_length=%d", flush_length)) flush_length = 3;
     for (int i = 0; i < MAX_OPS; i++) begin
@@ -100,6 +112,9 @@ module vpu_seq_tb;
     op_count = 0;
     while (op_count < MAX_OPS && pops[op_count] != '1) begin
       op_count++;
+    end
+    if (op_count == 0) begin
+      $fatal(1, "case %s has no operations", case_path);
     end
     $display("case %s: %0d operations%s", case_path, op_count,
              latency_mode ? ", one at a time" : "");
@@ -144,19 +159,68 @@ module vpu_seq_tb;
       head_op <= ops[index < op_count ? index : 0];
       if (starve) begin
         row_valid    <= ($urandom_range(9) < 3) ? '0 : '1;
-        rows_free    <= ($urandom_range(9) < 3) ? 8'($urandom_range(5)) : 8'd128;
-        strobes_free <= ($urandom_range(9) < 3) ? 5'($urandom_range(2)) : 5'd16;
+        rows_free    <= 8'(rows_left);
+        strobes_free <= 5'(strobes_left);
       end
     end
   end
 
+  // ==========================================================================
+  // Store buffer room
+  // ==========================================================================
+
+  // The store path frees rows and strobe entries as lines leave, at most one
+  // of each a cycle, and takes them only at st_reserve. When starving, the
+  // buffer starts nearly full and drains slowly with long stalls, so stores
+  // wait for room.
+  int rows_left;
+  int strobes_left;
+  int drain_stall;
+
+  always @(posedge clk) begin
+    if (!rst_n || flush || !starve) begin
+      rows_left    <= starve ? 8 : 128;
+      strobes_left <= starve ? 2 : 16;
+      drain_stall  <= 0;
+    end else begin
+      int rows;
+      int strobes;
+      rows    = rows_left;
+      strobes = strobes_left;
+      if (st_reserve) begin
+        rows    -= int'(lines_of(st_offset, st_count));
+        strobes -= int'(strobes_of(st_offset, st_count));
+      end
+      if (drain_stall > 0) begin
+        drain_stall <= drain_stall - 1;
+      end else if ($urandom_range(31) == 0) begin
+        drain_stall <= $urandom_range(60);
+      end else begin
+        if (rows < 128 && $urandom_range(11) == 0) begin
+          rows++;
+        end
+        if (strobes < 16 && $urandom_range(7) == 0) begin
+          strobes++;
+        end
+      end
+      rows_left    <= rows;
+      strobes_left <= strobes;
+    end
+  end
+
   // a store reserves only with room for its lines and partial lines
+  int tight_reserves;
+
   always @(posedge clk) begin
     if (rst_n && st_reserve) begin
       checks++;
-      if (lines_of(st_offset, st_count) > 3'(rows_free > 8'd7 ? 8'd7 : rows_free) ||
-          strobes_of(st_offset, st_count) > 2'(strobes_free > 5'd3 ? 5'd3 : strobes_free)) begin
-        fail("store reserved without room");
+      if (int'(rows_free) - int'(lines_of(st_offset, st_count)) <= 1) begin
+        tight_reserves++;
+      end
+      if (int'(lines_of(st_offset, st_count)) > int'(rows_free) ||
+          int'(strobes_of(st_offset, st_count)) > int'(strobes_free)) begin
+        fail($sformatf("store of %0d lines and %0d partial lines reserved with %0d rows and %0d entries free",
+                       lines_of(st_offset, st_count), strobes_of(st_offset, st_count), rows_free, strobes_free));
       end
     end
   end
@@ -199,6 +263,7 @@ module vpu_seq_tb;
     logic [15:0]      version_c;
     logic [2:0]       known;
     logic [3:0]       flags;
+    logic [15:0]      index;
   } fma_info_t;
 
   typedef struct packed {
@@ -214,6 +279,7 @@ module vpu_seq_tb;
   logic         known     [REGS];
   fma_info_t    fma_info  [REGS];
   store_info_t  store_queue [$];
+  int           store_indices [$];
   int           store_word_next;
 
   function automatic logic [2:0] words_of(input logic [COUNT_W-1:0] count);
@@ -232,6 +298,7 @@ module vpu_seq_tb;
         known[r] <= 1'b0;
       end
       store_queue.delete();
+      store_indices.delete();
     end else if (head_pop) begin
       op_t op;
       op = head_op;
@@ -245,6 +312,7 @@ module vpu_seq_tb;
         info.version_c = version[op.src_c];
         info.known     = {known[op.src_c], known[op.src_b], known[op.src_a]};
         info.flags     = {op.opcode == OPC_FMA_BF16, op.round_zero, op.neg_prod, op.neg_add};
+        info.index     = 16'(index);
         fma_info[op.dest] <= info;
         version[op.dest]  <= version[op.dest] + 16'd1;
         known[op.dest]    <= 1'b1;
@@ -260,6 +328,7 @@ module vpu_seq_tb;
         info.offset  = op.offset;
         info.count   = clamp_count(op.count);
         store_queue.push_back(info);
+        store_indices.push_back(index);
         stores_popped++;
       end
     end
@@ -275,6 +344,9 @@ module vpu_seq_tb;
   // Lane model: banks, operand buffers, pipes and write path
   // ==========================================================================
 
+  // Every bank word and buffer half holds a token naming the register, word,
+  // element half and version that it carries, so each use can be traced back
+  // to program order.
   typedef struct packed {
     logic             valid;
     logic [REG_W-1:0] register_index;
@@ -283,13 +355,19 @@ module vpu_seq_tb;
     logic [15:0]      version;
   } token_t;
 
-  token_t bank_data   [BANKS][BANK_ROWS];
-  token_t bank_out    [BANKS];
-  token_t obuf_data   [OBUFS][2][2];
-  token_t pipe_stage  [FMA_PIPES][4];
-  token_t lane_store;
-  token_t strip_store;
+  token_t bank_data    [BANKS][BANK_ROWS];
+  token_t bank_out     [BANKS];
+  logic   [BANKS-1:0]  bank_fresh;
+  token_t obuf_data    [OBUFS][STORE_WORDS][2];
+  bit     obuf_waiting [OBUFS][STORE_WORDS][2];
+  token_t pipe_stage   [FMA_PIPES][4];
+  logic   [1:0]        pipe_slip [FMA_PIPES][4];
+  int     pipe_elements [FMA_PIPES];
+  token_t lane_store   [2];
+  token_t strip_store  [2];
   cmd_t   lane_cmd;
+  bit     flush_quiet;
+  int     flush_last;
 
   // writes into the bank write register, by the edge at which they land
   typedef struct packed {
@@ -300,6 +378,12 @@ module vpu_seq_tb;
   } write_t;
 
   write_t pending_writes [$];
+
+  // bank write registers by the edge at which they capture: taken by a
+  // writer, and passed over by a delayed result word
+  logic [BANKS-1:0] register_taken   [int];
+  logic [BANKS-1:0] register_skipped [int];
+  int               delayed_words    [3];
   int     load_starts    [$];
   logic [REG_W-1:0] load_dests [$];
   logic [15:0]      load_versions [$];
@@ -318,30 +402,49 @@ module vpu_seq_tb;
     end
   end
 
-  function automatic bit same_word(input token_t a, input token_t b);
-    same_word = a.valid && b.valid && a.register_index == b.register_index && a.word == b.word &&
-                a.version == b.version;
+  function automatic string token_text(input token_t token);
+    if (!token.valid) begin
+      return "nothing";
+    end
+    return $sformatf("r%0d.%0d.%0d v%0d", token.register_index, token.word, token.half, token.version);
   endfunction
+
+  // Commands issued before a flush still act for a few cycles, and the uses
+  // that would have followed them never come, so the buffer use checks rest
+  // in that time.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      flush_last <= -100;
+    end else if (flush) begin
+      flush_last <= cycle;
+    end
+  end
+
+  assign flush_quiet = flush || (cycle <= flush_last + FLUSH_TAIL);
 
   always @(posedge clk) begin
     if (rst_n) begin
-      token_t     result [FMA_PIPES];
-      bit [BANKS-1:0] captured;
-      token_t     next_obuf [OBUFS][2][2];
-      token_t     next_out  [BANKS];
-      int         landing;
-      bit         activity;
+      token_t         result    [FMA_PIPES];
+      logic [1:0]     result_slip [FMA_PIPES];
+      token_t         next_obuf [OBUFS][STORE_WORDS][2];
+      bit             waiting   [OBUFS][STORE_WORDS][2];
+      token_t         next_out  [BANKS];
+      int             bank_uses [BANKS];
+      int             landing;
+      bit             activity;
 
       // this edge closes lane cycle `cycle`
-      captured = '0;
       landing  = cycle + 1;
+      waiting  = obuf_waiting;
       for (int p = 0; p < FMA_PIPES; p++) begin
-        result[p] = pipe_stage[p][3];
+        result[p]      = pipe_stage[p][3];
+        result_slip[p] = pipe_slip[p][3];
       end
 
       // bank reads capture the old word; a read may never meet a write
       for (int b = 0; b < BANKS; b++) begin
-        next_out[b] = bank_out[b];
+        next_out[b]  = bank_out[b];
+        bank_uses[b] = 0;
         if (lane_cmd.rd_en[b]) begin
           next_out[b] = bank_data[b][lane_cmd.rd_row[b]];
           foreach (pending_writes[n]) begin
@@ -353,81 +456,198 @@ module vpu_seq_tb;
         end
       end
 
-      // operand buffers
-      next_obuf = obuf_data;
-      for (int k = 0; k < OBUFS; k++) begin
-        if (lane_cmd.obuf[k].en) begin
-          if (lane_cmd.obuf[k].src < 4'd8) begin
-            token_t word_token;
-            word_token = bank_out[lane_cmd.obuf[k].src[2:0]];
-            for (int h = 0; h < 2; h++) begin
-              next_obuf[k][lane_cmd.obuf[k].slot][h] = word_token;
-              next_obuf[k][lane_cmd.obuf[k].slot][h].half = 1'(h);
-            end
-          end else if (int'(lane_cmd.obuf[k].src) - 8 >= FMA_PIPES) begin
-            fail($sformatf("buffer %0d forwards from pipe %0d", k, int'(lane_cmd.obuf[k].src) - 8));
-          end else begin
-            int source_pipe;
-            source_pipe = int'(lane_cmd.obuf[k].src) - 8;
-            next_obuf[k][lane_cmd.obuf[k].slot][lane_cmd.obuf[k].half] = result[source_pipe];
-            if (!result[source_pipe].valid) begin
-              fail($sformatf("buffer %0d forwards an empty result register", k));
-            end
-          end
-        end
-      end
+      // ----------------------------------------------------------------------
+      // Element starts
+      // ----------------------------------------------------------------------
 
-      // element starts: every operand must be the source word of its operation
+      // every operand must be the source word of its operation
+
       for (int p = 0; p < FMA_PIPES; p++) begin
         for (int s = 3; s > 0; s--) begin
           pipe_stage[p][s] <= pipe_stage[p][s-1];
+          pipe_slip[p][s]  <= pipe_slip[p][s-1];
         end
         pipe_stage[p][0] <= '0;
+        pipe_slip[p][0]  <= '0;
         if (lane_cmd.pipe[p].valid) begin
-          fma_info_t info;
+          fma_info_t  info;
           logic [2:0] element;
-          info    = fma_info[lane_cmd.pipe[p].dest];
-          element = lane_cmd.pipe[p].elem;
+          logic [2:0] word_index;
+          info       = fma_info[lane_cmd.pipe[p].dest];
+          element    = lane_cmd.pipe[p].elem;
+          word_index = {1'b0, element[2:1]};
           for (int k = 0; k < 3; k++) begin
             token_t           operand;
             logic [REG_W-1:0] source;
             logic [15:0]      expected;
             logic             is_known;
-            operand  = obuf_data[3*p+k][element[1]][element[0]];
+            operand  = obuf_data[3*p+k][word_index][element[0]];
             source   = (k == 0) ? info.src_a : (k == 1) ? info.src_b : info.src_c;
             expected = (k == 0) ? info.version_a : (k == 1) ? info.version_b : info.version_c;
             is_known = info.known[k];
+            if (!waiting[3*p+k][word_index][element[0]] && !flush_quiet) begin
+              fail($sformatf("buffer %0d word %0d half %0d used again without a new capture", 3 * p + k,
+                             word_index, element[0]));
+            end
+            waiting[3*p+k][word_index][element[0]] = 1'b0;
             checks++;
             if (is_known && !(operand.valid && operand.register_index == source &&
                               operand.word == element[2:1] && operand.half == element[0] &&
                               operand.version == expected)) begin
-              fail($sformatf("pipe %0d element %0d of r%0d: input %0d holds r%0d.%0d.%0d v%0d, wants r%0d v%0d",
-                             p, element, lane_cmd.pipe[p].dest, k, operand.register_index, operand.word,
-                             operand.half, operand.version, source, expected));
+              fail($sformatf("pipe %0d element %0d of r%0d: input %0d holds %s, wants r%0d v%0d",
+                             p, element, lane_cmd.pipe[p].dest, k, token_text(operand), source, expected));
             end
           end
           if (lane_cmd.pipe[p].bf16 != info.flags[3] || lane_cmd.pipe[p].round_zero != info.flags[2] ||
               lane_cmd.pipe[p].neg_prod != info.flags[1] || lane_cmd.pipe[p].neg_add != info.flags[0]) begin
             fail($sformatf("pipe %0d carries the wrong operation flags", p));
           end
+          if (element[0] && lane_cmd.pipe[p].slip > 2'd2) begin
+            fail($sformatf("pipe %0d delays word %0d of r%0d by %0d cycles", p, element[2:1],
+                           lane_cmd.pipe[p].dest, lane_cmd.pipe[p].slip));
+          end
           pipe_stage[p][0] <= '{valid: 1'b1, register_index: lane_cmd.pipe[p].dest, word: element[2:1],
                                 half: element[0], version: version[lane_cmd.pipe[p].dest]};
+          pipe_slip[p][0]  <= lane_cmd.pipe[p].slip;
+          if (trace && pipe_elements[p] % 8 == 0) begin
+            $display("TRACE %6d fma %0d pipe %0d start %0d rotation %0d", cycle, info.index, p, cycle,
+                     element[2:1]);
+          end
+          pipe_elements[p]++;
         end
       end
 
-      // a word enters the bank write register with its odd element
+      // ----------------------------------------------------------------------
+      // Store station
+      // ----------------------------------------------------------------------
+
+      if (lane_cmd.st_en) begin
+        logic [2:0] station_word;
+        station_word = lane_cmd.st_word;
+        for (int h = 0; h < 2; h++) begin
+          if (!waiting[OBUF_STORE][station_word][h] && !flush_quiet) begin
+            fail($sformatf("store buffer word %0d half %0d used again without a new capture", station_word, h));
+          end
+          lane_store[h] <= obuf_data[OBUF_STORE][station_word][h];
+          waiting[OBUF_STORE][station_word][h] = 1'b0;
+        end
+        if (trace && station_word[1:0] == 2'd0 && store_indices.size() > 0) begin
+          $display("TRACE %6d store %0d start %0d set %0d", cycle, store_indices[0], cycle,
+                   station_word[2]);
+        end
+      end
+      strip_store <= lane_store;
+
+      // ----------------------------------------------------------------------
+      // Buffer captures
+      // ----------------------------------------------------------------------
+
+      // A buffer takes one value a cycle. Two captures that the sequencer
+      // merged into one field show up as a capture that does not match its
+      // source: a bank that was not read, a word that lands at another index,
+      // or a result register that is empty or holds another element. One that
+      // it dropped shows up at the use, since every use takes a fresh capture.
+      next_obuf = obuf_data;
+      for (int k = 0; k < OBUFS; k++) begin
+        if (lane_cmd.obuf[k].en) begin
+          logic [2:0] word_index;
+          int         source;
+          word_index = lane_cmd.obuf[k].word;
+          source     = int'(lane_cmd.obuf[k].src);
+          checks++;
+          if (k != OBUF_STORE && word_index[2]) begin
+            fail($sformatf("buffer %0d captures into word %0d", k, word_index));
+          end
+          if (source < BANKS) begin
+            token_t word_token;
+            word_token = bank_out[source];
+            bank_uses[source]++;
+            if (!bank_fresh[source]) begin
+              fail($sformatf("buffer %0d captures bank %0d with no read in the cycle before", k, source));
+            end else if (word_token.word != word_index[1:0]) begin
+              fail($sformatf("buffer %0d puts %s into word %0d", k, token_text(word_token), word_index));
+            end
+            for (int h = 0; h < 2; h++) begin
+              if (waiting[k][word_index][h] && !flush_quiet) begin
+                fail($sformatf("buffer %0d word %0d half %0d overwritten before its use", k, word_index, h));
+              end
+              next_obuf[k][word_index][h]      = word_token;
+              next_obuf[k][word_index][h].half = 1'(h);
+              waiting[k][word_index][h]        = 1'b1;
+            end
+          end else if (source - BANKS >= FMA_PIPES) begin
+            fail($sformatf("buffer %0d forwards from pipe %0d", k, source - BANKS));
+          end else begin
+            logic half;
+            half = lane_cmd.obuf[k].half;
+            if (!result[source-BANKS].valid) begin
+              fail($sformatf("buffer %0d forwards an empty result register of pipe %0d", k, source - BANKS));
+            end else if (result[source-BANKS].word != word_index[1:0] || result[source-BANKS].half != half) begin
+              fail($sformatf("buffer %0d puts %s into word %0d half %0d", k,
+                             token_text(result[source-BANKS]), word_index, half));
+            end
+            if (waiting[k][word_index][half] && !flush_quiet) begin
+              fail($sformatf("buffer %0d word %0d half %0d overwritten before its use", k, word_index, half));
+            end
+            next_obuf[k][word_index][half] = result[source-BANKS];
+            waiting[k][word_index][half]   = 1'b1;
+          end
+        end
+      end
+
+      // One bank read feeds exactly one capture, in the cycle after the read.
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_uses[b] > 1) begin
+          fail($sformatf("bank %0d read port used by %0d captures in one cycle", b, bank_uses[b]));
+        end
+        if (bank_fresh[b] && bank_uses[b] == 0 && !flush_quiet) begin
+          fail($sformatf("bank %0d read with no capture", b));
+        end
+      end
+
+      if (flush_quiet) begin
+        for (int k = 0; k < OBUFS; k++) begin
+          for (int w = 0; w < STORE_WORDS; w++) begin
+            waiting[k][w] = '{1'b0, 1'b0};
+          end
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      // Bank write registers
+      // ----------------------------------------------------------------------
+
+      // A result word enters its bank write register `slip` edges after the
+      // edge that follows its odd element's result, and the memory takes it
+      // one edge later.
       for (int p = 0; p < FMA_PIPES; p++) begin
         if (result[p].valid && result[p].half) begin
           write_t write;
-          write.at = landing + 1;
+          int     capture;
+          capture    = landing + int'(result_slip[p]);
+          write.at   = capture + 1;
           write.bank = bank_of(result[p].register_index, result[p].word);
           write.row  = row_of(result[p].register_index, result[p].word);
           write.data = result[p];
           write.data.half = 1'b0;
-          if (captured[write.bank]) begin
-            fail($sformatf("bank %0d write register captured twice", write.bank));
+          checks++;
+          if (register_taken.exists(capture) && register_taken[capture][write.bank]) begin
+            fail($sformatf("bank %0d write register captured twice, r%0d word %0d delayed by %0d",
+                           write.bank, result[p].register_index, result[p].word, result_slip[p]));
           end
-          captured[write.bank] = 1'b1;
+          if (!register_taken.exists(capture)) begin
+            register_taken[capture] = '0;
+          end
+          register_taken[capture][write.bank] = 1'b1;
+          for (int e = landing; e < capture; e++) begin
+            if (!register_skipped.exists(e)) begin
+              register_skipped[e] = '0;
+            end
+            register_skipped[e][write.bank] = 1'b1;
+          end
+          if (result_slip[p] <= 2'd2) begin
+            delayed_words[result_slip[p]]++;
+          end
           pending_writes.push_back(write);
         end
       end
@@ -442,14 +662,37 @@ module vpu_seq_tb;
             write.row  = row_of(load_dests[n], 2'(w));
             write.data = '{valid: 1'b1, register_index: load_dests[n], word: 2'(w), half: 1'b0,
                            version: load_versions[n]};
-            if (captured[write.bank]) begin
+            if (register_taken.exists(landing) && register_taken[landing][write.bank]) begin
               fail($sformatf("bank %0d write register captured twice by a load", write.bank));
             end
-            captured[write.bank] = 1'b1;
+            if (!register_taken.exists(landing)) begin
+              register_taken[landing] = '0;
+            end
+            register_taken[landing][write.bank] = 1'b1;
             pending_writes.push_back(write);
           end
         end
       end
+
+      // Every writer of this edge is known now. A word is delayed only past
+      // write registers that another writer takes. A flush can cancel that
+      // writer, so the check rests for a while after one.
+      if (register_skipped.exists(landing)) begin
+        logic [BANKS-1:0] free;
+        free = register_skipped[landing];
+        if (register_taken.exists(landing)) begin
+          free &= ~register_taken[landing];
+        end
+        checks++;
+        if (free != '0 && cycle > flush_last + FLUSH_WRITES) begin
+          fail($sformatf("result word delayed past the free write register of banks %b", free));
+        end
+        register_skipped.delete(landing);
+      end
+      if (register_taken.exists(landing)) begin
+        register_taken.delete(landing);
+      end
+
       if (ld_start) begin
         load_starts.push_back(cycle);
         load_dests.push_back(ld_dest);
@@ -469,17 +712,13 @@ module vpu_seq_tb;
         end
       end
 
-      // store station, then the strip store slot station
-      if (lane_cmd.st_en) begin
-        lane_store <= obuf_data[OBUF_STORE][lane_cmd.st_slot][0];
-      end
-      strip_store <= lane_store;
-
-      obuf_data <= next_obuf;
-      bank_out  <= next_out;
-      lane_cmd  <= cmd;
-      activity  = (cmd != '0) || (lane_cmd != '0) || pending_writes.size() > 0 ||
-                  load_starts.size() > 0;
+      obuf_data    <= next_obuf;
+      obuf_waiting <= waiting;
+      bank_out     <= next_out;
+      bank_fresh   <= lane_cmd.rd_en;
+      lane_cmd     <= cmd;
+      activity     = (cmd != '0) || (lane_cmd != '0) || pending_writes.size() > 0 ||
+                     load_starts.size() > 0;
       for (int p = 0; p < FMA_PIPES; p++) begin
         for (int s = 0; s < 4; s++) begin
           activity = activity || pipe_stage[p][s].valid;
@@ -489,11 +728,24 @@ module vpu_seq_tb;
     end else begin
       lane_cmd    <= '0;
       lane_active <= 1'b0;
+      bank_fresh  <= '0;
+      register_taken.delete();
+      register_skipped.delete();
       for (int p = 0; p < FMA_PIPES; p++) begin
+        pipe_elements[p] <= 0;
         for (int s = 0; s < 4; s++) begin
           pipe_stage[p][s] <= '0;
+          pipe_slip[p][s]  <= '0;
         end
       end
+      for (int k = 0; k < OBUFS; k++) begin
+        for (int w = 0; w < STORE_WORDS; w++) begin
+          obuf_data[k][w]    <= '{'0, '0};
+          obuf_waiting[k][w] <= '{1'b0, 1'b0};
+        end
+      end
+      lane_store  <= '{'0, '0};
+      strip_store <= '{'0, '0};
     end
   end
 
@@ -533,10 +785,13 @@ module vpu_seq_tb;
         if (int'(st_word) != store_word_next) begin
           fail($sformatf("store word %0d out of order", st_word));
         end
-        if (info.known && !(strip_store.valid && strip_store.register_index == info.src &&
-                            strip_store.word == st_word && strip_store.version == info.version)) begin
-          fail($sformatf("store of r%0d word %0d got r%0d.%0d v%0d, wants v%0d", info.src, st_word,
-                         strip_store.register_index, strip_store.word, strip_store.version, info.version));
+        for (int h = 0; h < 2; h++) begin
+          if (info.known && !(strip_store[h].valid && strip_store[h].register_index == info.src &&
+                              strip_store[h].word == st_word && strip_store[h].half == 1'(h) &&
+                              strip_store[h].version == info.version)) begin
+            fail($sformatf("store of r%0d word %0d half %0d got %s, wants v%0d", info.src, st_word, h,
+                           token_text(strip_store[h]), info.version));
+          end
         end
         if (st_offset != info.offset || st_count != info.count) begin
           fail("store word carries the wrong offset or count");
@@ -546,6 +801,7 @@ module vpu_seq_tb;
         end
         if (last) begin
           void'(store_queue.pop_front());
+          void'(store_indices.pop_front());
           store_word_next <= 0;
         end else begin
           store_word_next <= store_word_next + 1;
@@ -589,7 +845,8 @@ module vpu_seq_tb;
             worst_latency <= edge_read - presented;
           end
           if (edge_read - presented > 5) begin
-            fail($sformatf("first read at E + %0d", edge_read - presented));
+            fail($sformatf("first read at E + %0d, opcode %0d, sources r%0d r%0d r%0d", edge_read - presented,
+                           measured.opcode, measured.src_a, measured.src_b, measured.src_c));
           end
           waiting_first <= 1'b0;
         end
@@ -597,11 +854,17 @@ module vpu_seq_tb;
     end
   end
 
+  // From the cycle after the first flush cycle to the end of the hold, the
+  // sequencer sends nothing.
+  bit flush_before;
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      flushed   <= 1'b0;
-      flush_end <= -1;
+      flushed      <= 1'b0;
+      flush_end    <= -1;
+      flush_before <= 1'b0;
     end else begin
+      flush_before <= flush;
       if (flush) begin
         flushed   <= 1'b1;
         flush_end <= cycle;
@@ -609,7 +872,7 @@ module vpu_seq_tb;
       if (flushed && !flush && cycle <= flush_end + HOLD && head_pop) begin
         fail("pop within the hold after a flush");
       end
-      if (flushed && !flush && cycle == flush_end + 1) begin
+      if (flush_before || (flushed && !flush && cycle <= flush_end + HOLD)) begin
         checks++;
         if (cmd != '0 || st_word_valid || ld_start) begin
           fail("commands after a flush");
@@ -618,40 +881,9 @@ module vpu_seq_tb;
     end
   end
 
-  // optional trace in the cycle model's format
-  bit trace;
-  int stage2_index;
-  int store_index [$];
-  initial trace = $test$plusargs("trace");
-
   always @(posedge clk) begin
-    if (rst_n) begin
-      if (u_dut.s2_valid && u_dut.s2_fma && u_dut.place_ok && trace) begin
-        $display("TRACE %6d fma %0d pipe %0d start %0d rotation %0d", cycle, stage2_index,
-                 u_dut.s2_pipe, cycle + 5 + int'(u_dut.s2_sigma), u_dut.place_rotation);
-      end
-      if (u_dut.s2_valid && u_dut.s2_load && u_dut.load_commit && trace) begin
-        $display("TRACE %6d load %0d base %0d", cycle, stage2_index,
-                 cycle + int'(u_dut.u_load.earliest) + int'(u_dut.u_load.choice));
-      end
-      if (u_dut.s2_valid && u_dut.s2_store && u_dut.store_commit) begin
-        store_index.push_back(stage2_index);
-      end
-      if (u_dut.u_store.reserve) begin
-        if (trace) begin
-          $display("TRACE %6d store %0d word %0d edge %0d", cycle, store_index[0],
-                   u_dut.u_store.cand_word, cycle + 4 + int'(u_dut.u_store.column));
-        end
-        if (u_dut.u_store.finished) begin
-          void'(store_index.pop_front());
-        end
-      end
-      if (head_pop && trace) begin
-        $display("TRACE %6d pop %0d", cycle, index);
-      end
-      if (head_pop && u_dut.s1_drop == 1'b0) begin
-        stage2_index <= index;
-      end
+    if (rst_n && trace && head_pop) begin
+      $display("TRACE %6d pop %0d", cycle, index);
     end
   end
 
@@ -686,7 +918,7 @@ module vpu_seq_tb;
     wait (index == op_count);
     wait (!busy && idle_cycles > 30);
     repeat (4) @(posedge clk);
-    if (!latency_mode && !starve && !flushed && op_count > 0 && cycle > 0) begin
+    if (!latency_mode && !starve && !flushed && cycle > 0) begin
       checks++;
       if (pop_misses != 0) begin
         fail($sformatf("%0d pops differ from the model", pop_misses));
@@ -705,6 +937,17 @@ module vpu_seq_tb;
     end
     if (latency_mode) begin
       $display("worst first read at E + %0d", worst_latency);
+    end
+    $display("result words delayed by 0, 1, 2 cycles: %0d %0d %0d", delayed_words[0], delayed_words[1],
+             delayed_words[2]);
+    if (!latency_mode && delayed_words[1] + delayed_words[2] == 0) begin
+      fail("no result word was delayed, so the write delay went unchecked");
+    end
+    if (starve) begin
+      $display("%0d stores reserved with at most one row to spare", tight_reserves);
+      if (tight_reserves == 0) begin
+        fail("no store met a nearly full store buffer");
+      end
     end
     $display("%0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
