@@ -45,6 +45,7 @@ signoff_step() {
 step lock            signoff lock
 step model           python3 -m unittest model/test_model.py
 step unit            scripts/unit_tests.sh -j 4 -o build/ci/unit
+step lane-latencies  scripts/lane_latencies.sh -j 4 -o build/ci/lanes
 
 # ============================================================================
 # Function at both levels

@@ -38,6 +38,8 @@ MEMORY_OFFSET_PS = {'SS': 70, 'FF': 38}
 # the new word one cycle after its bank write, and takes 8 cycles from its
 # read to the cache's sample of st_valid.
 LATENCIES = {
+    'lat_handshake_to_read':     (5, 'issue to first bank read'),
+    'lat_read_to_store_buffer':  (6, 'bank read to store-buffer write'),
     'lat_bank_to_operand':       (1, 'bank read through the crossbar to an operand register'),
     'lat_fma_forward':           (5, 'dependent FMA with forwarding'),
     'lat_load_to_bank_write':    (7, 'load-return buffer read to bank write'),
@@ -285,7 +287,8 @@ for level in ('lane', 'quad'):
 report.say('')
 report.say('Fixed latencies')
 given = os.environ.get('BENCH_LOGS', '').strip()
-candidates = [Path(given)] if given else [BUILD / 'signoff' / name / 'bench' for name in ('quad', 'lane')] + \
+candidates = [Path(given)] if given else [BUILD / 'checks' / 'lanes'] + \
+                                         [BUILD / 'signoff' / name / 'bench' for name in ('quad', 'lane')] + \
                                          [BUILD / 'ci' / 'signoff' / name / 'bench' for name in ('quad', 'lane')]
 folders = [path for path in candidates if list(path.glob('run.*.log'))]
 if not folders:

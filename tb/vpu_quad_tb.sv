@@ -88,6 +88,39 @@ module vpu_quad_tb;
   // edge of the vclk domain's release after each rise of vrst_n
   realtime vclk_release_time = 0;
 
+  // First edge at which a handshake can take place after the latest release
+  // of vrst_n (e5) or rise of lr_link_up, whichever is later. The sequencer
+  // issues nothing in the DRAIN_CYCLES cycles from there on.
+  int unsigned ready_edge = 0;
+  logic        link_up_3  = 1'b0;
+
+  always @(posedge vclk) begin
+    link_up_3 <= link_up_2;
+    if (vrst_n && vrst_high_edges == 4 && link_up_2) begin
+      ready_edge <= cycle;
+    end
+    if (link_up_2 && !link_up_3 && domain_up) begin
+      ready_edge <= cycle;
+    end
+  end
+
+  // The first operation's first store line after the drain: a store on an
+  // otherwise idle quad takes at most 13 edges from its handshake to the
+  // sampled st_valid, counted from the drain's end where that is later.
+  function automatic int first_after_drain(input int segment);
+    int unsigned accepted;
+    int unsigned from;
+    int          line;
+    accepted = u_ops.accept_edge[u_ops.first_of(8'(segment))];
+    from     = accepted > ready_edge + DRAIN_CYCLES ? accepted : ready_edge + DRAIN_CYCLES;
+    line     = u_cache.first_store(8'(segment));
+    if (line < 0 || u_cache.store_edge[line] == 0) begin
+      report_error($sformatf("segment %0d: no store line to time the first operation after the drain", segment));
+      return 1000;
+    end
+    return int'(u_cache.store_edge[line]) - int'(from);
+  endfunction
+
   always @(posedge vrst_n) begin
     repeat (3) @(posedge vclk);
     vclk_release_time = $realtime;
@@ -297,16 +330,6 @@ module vpu_quad_tb;
           $sformatf("%s: %0d vclk cycles counted, %.2f between the requests", what, counted, edges));
   endtask
 
-  // Part of a composite that holds one latency and an allowed wait on top of
-  // it. The ports cannot tell the two apart, so an excess over the stage
-  // count is put down to the wait as far as the wait allows.
-  function automatic int latency_share(input int measured, input int plan, input int allowed_wait);
-    if (measured <= plan) begin
-      return measured;
-    end
-    return measured - allowed_wait > plan ? measured - allowed_wait : plan;
-  endfunction
-
   task automatic read_register(input logic [11:0] addr, output logic [31:0] data);
     u_ahb.read_ok(addr, data);
   endtask
@@ -385,52 +408,94 @@ module vpu_quad_tb;
   endtask
 
   // ==========================================================================
-  // Run: sustained workload, FP32 or packed BF16
+  // Run: throughput workloads, FP32 or packed BF16
   // ==========================================================================
 
-  task automatic run_workload(input bit bf16);
-    int          fmas [$];
-    string       name;
-    int          low;
-    int          high;
+  // FMA element starts per cycle over the middle 90% of a segment, taken as
+  // the cycle model takes them, with each FMA counted at its handshake: the
+  // operation queue holds a bounded number, so over some thousand cycles the
+  // handshakes keep pace with the starts. Load lines are the rows freed in
+  // the same window (one lr_credit each) and store lines those sampled on
+  // the store link.
+  task automatic throughput(input int segment, input string suffix, input bit bf16, input bit held);
+    int unsigned edges [$];
+    int          skip;
+    int unsigned first;
+    int unsigned last;
+    real         per_op;
     real         rate;
+    real         loads;
+    real         stores;
     real         target;
+    string       form;
+    string       name;
+
+    for (int i = 0; i < u_ops.record_count; i++) begin
+      if (u_ops.segment_of(i) == 8'(segment) && is_fma(u_ops.op_of(i))) begin
+        edges.push_back(u_ops.accept_edge[i]);
+      end
+    end
+    if (edges.size() < 40) begin
+      report_error($sformatf("segment %0d holds %0d FMAs, too few to measure", segment, edges.size()));
+      return;
+    end
+    skip   = edges.size() / 20;
+    first  = edges[skip];
+    last   = edges[edges.size() - 1 - skip];
+    per_op = bf16 ? 64.0 : 32.0;
+    rate   = per_op * real'(edges.size() - 2 * skip - 1) / real'(last - first);
+    loads  = real'(u_cache.credits_between(first, last)) / real'(last - first);
+    stores = real'(u_cache.lines_between(first, last)) / real'(last - first);
+    target = (bf16 ? 2.0 : 1.0) * real'(4 * fma_pipes - 1);
+    form   = "";
+    name   = {"fma_per_cycle", suffix};
+    if (bf16) begin
+      form = "_bf16";
+      name = {"bf16_", name};
+    end
+
+    $display("# %s: %0d of %0d FMA handshakes, edges %0d to %0d, %0d FMAs each", name, edges.size() - 2 * skip,
+             edges.size(), first, last, bf16 ? 64 : 32);
+    $display("FIGURE %s %.3f", name, rate);
+    $display("FIGURE load_lines_per_cycle%s%s %.3f", form, suffix, loads);
+    $display("FIGURE store_lines_per_cycle%s%s %.3f", form, suffix, stores);
+    if (held) begin
+      check(rate >= target, $sformatf("%s %.3f is below %.1f", name, rate, target));
+    end
+    check(rate <= (bf16 ? 8.0 : 4.0) * real'(fma_pipes),
+          $sformatf("%s %.3f is above the peak of %0d pipes a lane", name, rate, fma_pipes));
+
+    // window of the figure for activity-based power, edge k at (k + 0.5) periods
+    if (segment == 1 && !bf16) begin
+      $display("FIGURE workload_from_ns %.3f", (real'(first) + 0.5) * vclk_period);
+      $display("FIGURE workload_to_ns %.3f", (real'(last) + 0.5) * vclk_period);
+    end
+  endtask
+
+  task automatic run_workload(input bit bf16);
     int unsigned issued;
 
     u_cache.store_policy = GRANT_FREE;
     u_cache.store_depth  = 64;
     write_register(REG_CTRL, 32'h3);
-    run_segment(0, "workload setup");
+    $display("FIGURE fma_pipes %0d", fma_pipes);
+    check(fma_pipes == FMA_PIPES, $sformatf("ID gives %0d FMA pipes, the quad has %0d", fma_pipes, FMA_PIPES));
 
-    u_cache.queue_lines(8'd1);
-    u_cache.expect_segment(8'd1);
-    u_cache.expect_segment(8'd2);
-    u_ops.queue_segment(8'd1);
-    u_ops.queue_segment(8'd2);
-    wait_idle("workload", 12000);
-
-    for (int i = 0; i < u_ops.record_count; i++) begin
-      if (u_ops.segment_of(i) == 8'd1 && is_fma(u_ops.op_of(i))) begin
-        fmas.push_back(i);
-      end
+    // each workload after the loads of the registers it reads first
+    for (int part = 0; part < (bf16 ? 1 : 3); part++) begin
+      run_segment(2 * part, "workload setup");
+      u_cache.queue_lines(8'(2 * part + 1));
+      u_cache.expect_segment(8'(2 * part + 1));
+      u_ops.queue_segment(8'(2 * part + 1));
+      wait_idle($sformatf("workload segment %0d", 2 * part + 1), 20000);
     end
 
-    // steady-state window: handshakes of the FMAs from a quarter to nine tenths
-    low  = fmas[fmas.size() / 4];
-    high = fmas[fmas.size() * 9 / 10];
-    rate = (bf16 ? 64.0 : 32.0) * real'(fmas.size() * 9 / 10 - fmas.size() / 4)
-           / real'(u_ops.accept_edge[high] - u_ops.accept_edge[low]);
-    target = (bf16 ? 2.0 : 1.0) * real'(4 * fma_pipes - 1);
-    name   = bf16 ? "bf16_fma_per_cycle" : "fma_per_cycle";
-    $display("# %s: %0d FMA operations between handshakes at edges %0d and %0d, %0d FMAs per operation", name,
-             fmas.size() * 9 / 10 - fmas.size() / 4, u_ops.accept_edge[low], u_ops.accept_edge[high], bf16 ? 64 : 32);
-    $display("FIGURE %s %.3f", name, rate);
-    $display("FIGURE fma_pipes %0d", fma_pipes);
-    check(rate >= target, $sformatf("%s %.3f is below %.1f", name, rate, target));
-
-    // the pipe count in ID also caps the rate
-    check(rate <= (bf16 ? 8.0 : 4.0) * real'(fma_pipes),
-          $sformatf("%s %.3f is above the peak of %0d pipes a lane", name, rate, fma_pipes));
+    // streaming kernel, held to the target; the others are reported
+    throughput(1, "", bf16, 1);
+    if (!bf16) begin
+      throughput(3, "_half_rate", 0, 0);
+      throughput(5, "_short_distance", 0, 0);
+    end
 
     counter(REG_FMAS, issued);
     check(issued == u_ops.fma_count, $sformatf("FMAS reads %0d, the bench handed over %0d", issued, u_ops.fma_count));
@@ -439,6 +504,17 @@ module vpu_quad_tb;
   // ==========================================================================
   // Run: fixed latencies at the ports
   // ==========================================================================
+
+  // Edges from the first handshake of a segment to the sample of its first
+  // store line, the earlier of two segments whose store is offered one
+  // cycle apart.
+  function automatic int earlier_path(input int segment);
+    int first;
+    int second;
+    first  = first_line(segment) - first_accept(segment);
+    second = first_line(segment + 1) - first_accept(segment + 1);
+    return first < second ? first : second;
+  endfunction
 
   task automatic run_latency();
     int store_path;
@@ -453,18 +529,19 @@ module vpu_quad_tb;
     u_cache.store_policy = GRANT_MATCH;
     u_cache.store_depth  = 8;
     u_cache.queue_lines(8'd2);
+    u_cache.queue_lines(8'd3);
     run_segment(0, "latency setup");
 
-    for (int segment = 1; segment <= 6; segment++) begin
+    for (int segment = 1; segment <= 11; segment++) begin
       u_cache.expect_segment(8'(segment));
       vclk_cycles(8);
       u_ops.queue_segment(8'(segment));
       wait_idle($sformatf("latency segment %0d", segment));
     end
     store_path = first_line(1) - first_accept(1);
-    load_path  = first_line(2) - first_accept(2);
+    load_path  = earlier_path(2);
     for (int length = 1; length <= 4; length++) begin
-      chain[length] = first_line(2 + length) - first_accept(2 + length);
+      chain[length] = earlier_path(2 + 2 * length);
     end
     forward = 0;
     for (int length = 1; length < 4; length++) begin
@@ -473,50 +550,54 @@ module vpu_quad_tb;
 
     // Every figure below counts edges from the handshake H of the first
     // operation to the edge at which the cache samples the first st_valid.
-    // Stage edges: first bank or buffer read at H + 5. A store reads word 0
-    // at R, its line is in the port register at R + 7 and sampled at R + 8.
+    // A store that starts at T reads word w at T + w - 1 at the latest, its
+    // station takes the word in cycle T + w, and line 0 is in the port
+    // register at T + 6 and sampled at T + 7. A dependent store starts at
+    // the first cycle that fits or one after it, since a failed placement
+    // tries again two cycles on. Of two such stores offered one cycle apart
+    // the earlier line shows the first cycle that fits.
 
-    // store alone: 5 + 7 + 1
+    // store alone: first read R = H + 5 = T - 1, so 5 + 8
     $display("# lat_store_path: store alone; handshake to first bank read, bank read to store buffer write and");
     $display("#   store buffer write to st_valid together");
     $display("FIGURE lat_store_path %0d", store_path);
     check(store_path <= 13, $sformatf("store path takes %0d edges, bound 13", store_path));
 
-    // Load, then a store of its register. First buffer read B at H + 5,
-    // word 0 written at B + 6 and words 1 to 3 one edge apart. The store may
-    // wait for word 3 (B + 9) and reads one edge after that write:
-    // 5 + 6 + 3 + 1 + 8 = 23.
-    $display("# lat_load_store_path: load, then a store of its register");
+    // Load, then a store of its register. First buffer read B at H + 5 at
+    // the latest, word w written into its bank at B + 6 + w and readable by
+    // a read at B + 7 + w. Word 3 puts the store's start at T >= B + 8:
+    // 5 + 8 + 7 = 20.
+    $display("# lat_load_store_path: load, then a store of its register (earlier of two store offsets)");
     $display("FIGURE lat_load_store_path %0d", load_path);
-    check(load_path <= 23, $sformatf("load and store path takes %0d edges, bound 23", load_path));
+    check(load_path <= 20, $sformatf("load and store path takes %0d edges, bound 20", load_path));
 
-    // The composite less the store alone and the read after the write holds
-    // B to B + 6 and the store's wait of up to three edges.
-    load_share = latency_share(load_path - store_path - 1, 6, 3);
-    $display("# lat_load_to_bank_write: first buffer read to the bank write of word 0 (seven stages); %0d edges",
-             load_path - store_path - 1);
-    $display("#   measured, of which up to 3 may be the store's wait for word 3");
+    // The composite is (B - H) + (bank write of word 0 - B) + 2 + 7, and the
+    // load is decided at H + 1 at the earliest and reads at B >= H + 3, so
+    // the composite less 12 bounds the buffer read to bank write from above.
+    load_share = load_path - 12;
+    $display("# lat_load_to_bank_write: first buffer read to the bank write of word 0, at most the load and store");
+    $display("#   path less 12 edges");
     $display("FIGURE lat_load_to_bank_write %0d", load_share);
-    check(load_share <= 6, $sformatf("load buffer read to bank write measures %0d edges, bound 6", load_share));
+    check(load_share <= 7, $sformatf("load buffer read to bank write measures up to %0d edges, bound 7", load_share));
 
-    // FMA from registers, then a store of its result. First read at H + 5,
-    // which with no other read in its way is one edge before the pipe needs
-    // it, so the pipe starts at S = H + 6. Word w of the result is readable
-    // at S + 2w + 8 and the store may wait for word 3: 5 + 1 + 14 + 8 = 28.
-    $display("# lat_fma_store_path: FMA from registers, then a store of its result");
+    // FMA from registers, then a store of its result. The issue floor of
+    // the cycle model puts the start at S = H + 7 (stage 1 in cycle H, five
+    // cycles for three banks after the next, and one cycle of lead). Word 3
+    // of the result is readable at S + 14, so T >= S + 12: 7 + 12 + 7 = 26.
+    $display("# lat_fma_store_path: FMA from registers, then a store of its result (earlier of two store offsets)");
     $display("FIGURE lat_fma_store_path %0d", chain[1]);
-    check(chain[1] <= 28, $sformatf("FMA and store path takes %0d edges, bound 28", chain[1]));
+    check(chain[1] <= 26, $sformatf("FMA and store path takes %0d edges, bound 26", chain[1]));
 
-    // The composite less the store alone and the 8 edges from S to the first
-    // read of word 0 holds this latency and the store's wait of up to six.
-    operand_share = latency_share(chain[1] - store_path - 8, 1, 6);
-    $display("# lat_bank_to_operand: bank read to operand register; %0d edges measured, of which up to 6 may be",
-             chain[1] - store_path - 8);
-    $display("#   the store's wait for word 3");
+    // The start lies one cycle of lead after the cycle in which the first
+    // word read at H + 5 can be used, so the composite less 25 is the
+    // crossbar's share. A slower crossbar hides behind the lead, and the
+    // lane probes measure it directly.
+    operand_share = chain[1] - 25;
+    $display("# lat_bank_to_operand: first bank read at H + 5 to the FMA's start, less the one cycle of lead");
     $display("FIGURE lat_bank_to_operand %0d", operand_share);
     check(operand_share <= 1, $sformatf("bank read to operand register measures %0d edges, bound 1", operand_share));
 
-    // each added FMA moves the store by its own start, and the store's wait cancels
+    // each added FMA moves the store by its own start
     $display("# lat_fma_forward: largest difference between chains of k+1 and k dependent FMAs ending in a store");
     $display("#   (k = 1 to 3, chains of %0d, %0d, %0d, %0d edges)", chain[1], chain[2], chain[3], chain[4]);
     $display("FIGURE lat_fma_forward %0d", forward);
@@ -524,12 +605,12 @@ module vpu_quad_tb;
 
     // late credit: the line waits in the store buffer, then one credit is granted
     u_cache.store_policy = GRANT_HOLD;
-    u_cache.expect_segment(8'd7);
+    u_cache.expect_segment(8'd12);
     u_cache.grant_now = 8;
-    u_ops.queue_segment(8'd7);
+    u_ops.queue_segment(8'd12);
     wait_idle("latency credit take-up");
-    u_cache.expect_segment(8'd8);
-    u_ops.queue_segment(8'd8);
+    u_cache.expect_segment(8'd13);
+    u_ops.queue_segment(8'd13);
     vclk_cycles(40);
     check(u_cache.expect_queue.size() == 1, "a store line left without a credit");
     check(u_cache.store_out == 0, $sformatf("latency: the cache still counts %0d store credits out", u_cache.store_out));
@@ -541,7 +622,7 @@ module vpu_quad_tb;
       @(posedge vclk);
       waited++;
     end
-    credit_path = first_line(8) - int'(u_cache.grant_edge);
+    credit_path = first_line(13) - int'(u_cache.grant_edge);
     $display("# lat_credit_to_store_valid: edge that samples st_credit to the edge that samples st_valid, with the");
     $display("#   line complete in the store buffer");
     $display("FIGURE lat_credit_to_store_valid %0d", credit_path);
@@ -566,10 +647,11 @@ module vpu_quad_tb;
     u_cache.store_depth  = 16;
     run_segment(0, "loads setup");
 
+    // loads alone, each with its lines in the buffer before it is offered
     worst         = 0;
     worst_segment = 0;
     segments      = 0;
-    for (int segment = 1; segment < 256; segment++) begin
+    for (int segment = 1; segment < LOADS_BATCH; segment++) begin
       first = u_ops.first_of(8'(segment));
       if (first < 0) begin
         break;
@@ -579,22 +661,29 @@ module vpu_quad_tb;
       vclk_cycles(4);
       run_segment(segment, $sformatf("loads segment %0d", segment), 0);
       segments++;
-      if (u_ops.op_of(first)[59:54] != 6'd0) begin
-        path = first_line(segment) - first_accept(segment);
-        if (path > worst) begin
-          worst         = path;
-          worst_segment = segment;
-        end
+      path = first_line(segment) - first_accept(segment);
+      if (path > worst) begin
+        worst         = path;
+        worst_segment = segment;
       end
     end
+    check(segments > 0, "the loads run holds no load alone");
+
     // Every offset keeps word 0 at B + 6, so the bound is that of
-    // lat_load_store_path: 5 + 6 + 3 + 1 + 8 = 23.
+    // lat_load_store_path, and one more for a store that starts a cycle
+    // after the first that fits: 5 + 9 + 7 = 21.
     first = u_ops.first_of(8'(worst_segment));
-    $display("# lat_load_store_worst: over %0d loads of every offset and count, load handshake to the first", segments);
+    $display("# lat_load_store_worst: over %0d loads alone of every offset, load handshake to the first", segments);
     $display("#   st_valid of a dependent store; worst at offset %0d, count %0d",
              u_ops.op_of(first)[53:51], u_ops.op_of(first)[59:54]);
     $display("FIGURE lat_load_store_worst %0d", worst);
-    check(worst <= 23, $sformatf("a load and dependent store take %0d edges, bound 23", worst));
+    check(worst <= 21, $sformatf("a load and dependent store take %0d edges, bound 21", worst));
+
+    // every count from 0 to 32 at each offset, back to back
+    for (int offset = 0; offset < 8; offset++) begin
+      check(u_ops.first_of(8'(LOADS_BATCH + offset)) >= 0, $sformatf("the loads run holds no loads at offset %0d", offset));
+      run_segment(LOADS_BATCH + offset, $sformatf("loads of every count at offset %0d", offset));
+    end
   endtask
 
   // ==========================================================================
@@ -715,6 +804,7 @@ module vpu_quad_tb;
 
   task automatic run_link();
     logic [31:0] status;
+    int          after;
 
     u_cache.store_policy = GRANT_FREE;
     u_cache.store_depth  = 20;
@@ -783,6 +873,24 @@ module vpu_quad_tb;
     wait_credits(128, "link vrst_n");
     run_segment(8, "link traffic after vrst_n");
     check(u_cache.lr_credits == 128, $sformatf("link: %0d load-return credits at the end", u_cache.lr_credits));
+
+    // the cache restarts with the next operation already offered
+    @(negedge vclk);
+    u_cache.set_up(0);
+    vclk_cycles(20);
+    u_cache.queue_lines(8'd9);
+    u_cache.expect_segment(8'd9);
+    u_ops.queue_segment(8'd9);
+    vclk_cycles(10);
+    @(negedge vclk);
+    u_cache.set_up(1);
+    wait_idle("link traffic offered across a restart");
+    after = first_after_drain(9);
+    $display("# first_after_link: from the later of the handshake and the end of the %0d-cycle drain after", DRAIN_CYCLES);
+    $display("#   lr_link_up rose to the edge that samples the first store's st_valid");
+    $display("FIGURE first_after_link %0d", after);
+    check(after <= 13, $sformatf("after a link restart the first store's line is sampled %0d edges after the drain, bound 13",
+                                 after));
   endtask
 
   // ==========================================================================
@@ -810,6 +918,7 @@ module vpu_quad_tb;
     run_segment(2, "chaining with gaps");
     run_segment(3, "chaining two producers");
     run_segment(4, "chaining late forwarded starts");
+    run_segment(5, "chaining between every pair of pipes");
   endtask
 
   // ==========================================================================
@@ -842,17 +951,20 @@ module vpu_quad_tb;
     run_segment(5, "conflicts results");
     run_segment(6, "conflicts rewritten registers");
     run_segment(7, "conflicts source in the bank of a pair");
+    run_segment(8, "conflicts store and FMA on an idle quad");
+    run_segment(9, "conflicts reads at both ends of their windows");
     $display("# conflict rates: FP32 FMAs per cycle between the 9th and the 5th last handshake of each segment");
     $display("FIGURE conflict_pair_fma_per_cycle %.3f", segment_rate(1));
     $display("FIGURE conflict_bank_fma_per_cycle %.3f", segment_rate(2));
     $display("FIGURE conflict_phase_fma_per_cycle %.3f", segment_rate(3));
 
     // Two sources in one bank and two pipes in phase with a store keep the
-    // sustained rate. Three sources in one bank cost one bubble a word, so
-    // each pipe takes 12 cycles for its 8 elements.
+    // sustained rate. With three sources in one bank every FMA takes three
+    // reads from each of four banks, and one read port a bank allows 32 / 3
+    // FMAs a cycle, which the check holds to within 6%.
     check(segment_rate(1) >= real'(4 * fma_pipes - 1),
           $sformatf("sources equal modulo 8 run at %.3f FMAs per cycle", segment_rate(1)));
-    check(segment_rate(2) >= 32.0 * real'(fma_pipes) / 12.0,
+    check(segment_rate(2) >= 0.94 * 32.0 / 3.0,
           $sformatf("three sources in one bank run at %.3f FMAs per cycle", segment_rate(2)));
     check(segment_rate(3) >= real'(4 * fma_pipes - 1),
           $sformatf("two pipes in phase with a store run at %.3f FMAs per cycle", segment_rate(3)));
@@ -868,6 +980,7 @@ module vpu_quad_tb;
     run_segment(0, "special setup");
     run_segment(1, "special values through loads and stores");
     run_segment(2, "special FMAs");
+    run_segment(3, "special FMAs with every count field");
   endtask
 
   // ==========================================================================
@@ -1086,10 +1199,13 @@ module vpu_quad_tb;
   // edge, and a CTRL read samples its address at the slot-th hclk edge after.
   // The store lines that leave before the reset are a prefix of the
   // segment's own, so they are checked, and the rest is dropped.
+  int worst_after_reset = 0;
+
   task automatic vrst_iteration(input int iteration, input int phase, input int slot,
                                 inout int counts [3]);
-    realtime sampled;
-    int      index;
+    realtime     sampled;
+    int          index;
+    int          after;
     logic [31:0] data;
 
     // traffic, and CTRL set so that the reset can be seen to clear it
@@ -1149,6 +1265,11 @@ module vpu_quad_tb;
     end
     wait_idle($sformatf("vrst_n recovery %0d", iteration));
     wait_credits(128, $sformatf("vrst_n recovery %0d", iteration));
+
+    after = first_after_drain(1 + iteration);
+    worst_after_reset = after > worst_after_reset ? after : worst_after_reset;
+    check(after <= 13, $sformatf("vrst_n recovery %0d: the first store's line is sampled %0d edges after the drain, bound 13",
+                                 iteration, after));
   endtask
 
   // A CTRL write of COUNT_EN cut by a vrst_n pulse over a single vclk edge,
@@ -1209,6 +1330,9 @@ module vpu_quad_tb;
     end
     $display("# vrst_n sweep: CTRL reads before the vclk release %0d, in the three-cycle window %0d, after it %0d",
              counts[0], counts[1], counts[2]);
+    $display("# first_after_reset: worst over 48 resets, from the later of the handshake and the end of the");
+    $display("#   %0d-cycle drain to the edge that samples the first store's st_valid", DRAIN_CYCLES);
+    $display("FIGURE first_after_reset %0d", worst_after_reset);
 
     // the last reset cleared CTRL, so the counters were cleared and stayed
     read_counters(values);
@@ -1396,6 +1520,14 @@ module vpu_quad_tb;
     endcase
 
     check(u_cache.expect_queue.size() == 0, $sformatf("%0d store lines never arrived", u_cache.expect_queue.size()));
+
+    // checks of benches built around this one
+    run_over = 1;
+    for (int i = 0; i < 100 && probes_closed < probes_attached; i++) begin
+      @(posedge vclk);
+    end
+    check(probes_closed == probes_attached, $sformatf("%0d of %0d probe checks did not end", probes_attached - probes_closed,
+                                                      probes_attached));
     $display("FIGURE cycles %0d", cycle);
     $display("# run %s: %0d cycles, %0d operations, %0d lines in, %0d store lines out", test, cycle, u_ops.accepted,
              u_cache.lines_sent, u_cache.lines_taken);

@@ -89,6 +89,8 @@ module vpu_tb_cache
   int unsigned line_due         [$]; // last edge for the line of each such credit
   int unsigned lines_sent       = 0;
   int unsigned lines_taken      = 0;
+  int unsigned credit_edges     [$]; // edges that sampled an lr_credit pulse
+  int unsigned line_edges       [$]; // edges that sampled a store line
   bit          lr_drive         = 0;
   bit          st_drive         = 0;
 
@@ -229,6 +231,7 @@ module vpu_tb_cache
       if (up) begin
         lr_credits++;
         credits_since_up++;
+        credit_edges.push_back(cycle);
         if (lr_credits > LR_ROWS) begin
           report_error($sformatf("the quad has returned %0d load-return credits, more than its %0d rows", lr_credits, LR_ROWS));
         end
@@ -264,6 +267,25 @@ module vpu_tb_cache
     end
   end
 
+  // lr_credit pulses and store lines sampled at edges from first up to last
+  function automatic int credits_between(input int unsigned first, input int unsigned last);
+    int count;
+    count = 0;
+    foreach (credit_edges[i]) begin
+      count += int'(credit_edges[i] >= first && credit_edges[i] < last);
+    end
+    return count;
+  endfunction
+
+  function automatic int lines_between(input int unsigned first, input int unsigned last);
+    int count;
+    count = 0;
+    foreach (line_edges[i]) begin
+      count += int'(line_edges[i] >= first && line_edges[i] < last);
+    end
+    return count;
+  endfunction
+
   task automatic take_line();
     int            index;
     store_record_t record;
@@ -271,6 +293,7 @@ module vpu_tb_cache
     logic [31:0]   expected_strb;
 
     lines_taken++;
+    line_edges.push_back(cycle);
 
     // a credit sampled at this same edge was not yet the quad's to spend
     if (store_out - int'(st_credit) <= 0 && !ignore_stores) begin
@@ -300,6 +323,8 @@ module vpu_tb_cache
     if (st_strb != expected_strb || st_last != record[STORE_LAST]) begin
       report_error($sformatf("store line %0d (segment %0d): strobes %08h last %0d, expected %08h last %0d",
                              index, store_segment(index), st_strb, st_last, expected_strb, record[STORE_LAST]));
+    end else if (record[STORE_UNCHECKED]) begin
+      return;
     end else if (record[STORE_SIG]) begin
       if (line_signature(st_data, st_strb) != record[79:48]) begin
         report_error($sformatf("store line %0d (segment %0d): data %064h does not match its signature %08h",

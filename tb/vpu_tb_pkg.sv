@@ -11,21 +11,25 @@ package vpu_tb_pkg;
   // Case files
   // ==========================================================================
 
-  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_RECORDS = 8192;
 
   // ops:    seg[127:120] flags[119:112] gap[111:96] op[95:0]
   // lines:  data[319:64] seed[63:32] seg[31:24] kind[23:16] flags[15:8] tag[7:0]
   // stores: data[303:48] strb[47:16] seg[15:8] flags[7:0]
+  // first segment of the loads run whose loads go back to back
+  localparam int LOADS_BATCH = 100;
+
   typedef logic [127:0] op_record_t;
   typedef logic [319:0] line_record_t;
   typedef logic [303:0] store_record_t;
 
-  localparam logic [7:0] KIND_EXPLICIT  = 8'd0;
-  localparam logic [7:0] KIND_HASH_FP32 = 8'd1;
-  localparam logic [7:0] KIND_HASH_BF16 = 8'd2;
-  localparam int         LINE_NO_CREDIT = 0;
-  localparam int         STORE_LAST     = 0;
-  localparam int         STORE_SIG      = 1;
+  localparam logic [7:0] KIND_EXPLICIT   = 8'd0;
+  localparam logic [7:0] KIND_HASH_FP32  = 8'd1;
+  localparam logic [7:0] KIND_HASH_BF16  = 8'd2;
+  localparam int         LINE_NO_CREDIT  = 0;
+  localparam int         STORE_LAST      = 0;
+  localparam int         STORE_SIG       = 1;
+  localparam int         STORE_UNCHECKED = 2;
 
   // store credit policies of the cache
   localparam int GRANT_FREE  = 0;   // keep store_depth credits out
@@ -36,6 +40,11 @@ package vpu_tb_pkg;
   localparam int LR_ROWS             = 128;
   localparam int STORE_CREDIT_LIMIT  = 255;
   localparam int CREDIT_TO_LINE      = 3;
+
+  // FMA pipes of each lane, and the cycles after reset or link-up in which
+  // nothing issues
+  localparam int FMA_PIPES           = 3;
+  localparam int DRAIN_CYCLES        = 16;
 
   // ==========================================================================
   // Operation word
@@ -173,6 +182,13 @@ package vpu_tb_pkg;
   // ==========================================================================
 
   int unsigned error_count = 0;
+
+  // Benches built around this one add their own checks. Each raises
+  // probes_attached at time zero and probes_closed once its checks of the
+  // run are done, and the verdict waits for them.
+  bit run_over        = 0;
+  int probes_attached = 0;
+  int probes_closed   = 0;
 
   function automatic void report_error(input string message);
     error_count++;

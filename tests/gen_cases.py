@@ -14,20 +14,23 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
+from model import cycle_model as cycle  # noqa: E402
 from model.vpu_model import (  # noqa: E402
-    OPC_FMA, OPC_FMA_BF16, OPC_LOAD, OPC_NOP, OPC_STORE, QuadModel, encode_op, lines_used,
+    OPC_FMA, OPC_FMA_BF16, OPC_LOAD, OPC_NOP, OPC_STORE, QuadModel, decode_op, encode_op, lines_used,
 )
 
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/gen_cases.py"
 MASK = 0xFFFFFFFF
+RECORDS = 8191
+PIPES = 3
 
 # line kinds and flags
 EXPLICIT, HASH_FP32, HASH_BF16 = 0, 1, 2
 NO_CREDIT = 1
 
-# store flags
-LAST, SIGNATURE = 1, 2
+# store flags; an unchecked line is judged by its strobes and last flag alone
+LAST, SIGNATURE, UNCHECKED = 1, 2, 4
 
 
 # ============================================================================
@@ -83,6 +86,7 @@ class Case:
         self.next_tag = 0
         self.next_seed = 1
         self.keep_stores = True
+        self.notes = []
 
     # ------------------------------------------------------------------------
     # Segments and restarts
@@ -119,14 +123,14 @@ class Case:
             self.model.line_arrive(tag, elements)
         return tag
 
-    def op(self, word, gap=0, flags=0):
+    def op(self, word, gap=0, flags=0, checked=True):
         self.ops.append((self.segment, flags, gap, word))
         for elements, strobe, last in self.model.execute(word):
             for position, value in enumerate(elements):
-                if strobe >> 4 * position & 1 and value is None:
+                if strobe >> 4 * position & 1 and value is None and checked:
                     raise RuntimeError(f"{self.name}: a store reads an undefined element")
             if self.keep_stores:
-                self.stores.append((self.segment, elements, strobe, last))
+                self.stores.append((self.segment, elements, strobe, last, checked))
 
     def load(self, dest, count=32, offset=0, kind=HASH_FP32, data=None, gap=0):
         """A load and its lines; data is a list of lines of eight elements."""
@@ -141,8 +145,8 @@ class Case:
         self.op(encode_op(opcode, dest=dest, src_a=a, src_b=b, src_c=c, neg_prod=neg_prod,
                           neg_add=neg_add, round_zero=round_zero), gap)
 
-    def store(self, source, count=32, offset=0, gap=0):
-        self.op(encode_op(OPC_STORE, src_a=source, count=count, offset=offset), gap)
+    def store(self, source, count=32, offset=0, gap=0, checked=True):
+        self.op(encode_op(OPC_STORE, src_a=source, count=count, offset=offset), gap, checked=checked)
 
     def nop(self, opcode=OPC_NOP, gap=0, noise=0):
         """An operation that does nothing; noise fills bits 91:0."""
@@ -163,9 +167,12 @@ class Case:
                     data |= value << 32 * position
             line_words.append(data << 64 | seed << 32 | seg << 24 | kind << 16 | flags << 8 | tag)
         store_words = []
-        for seg, elements, strobe, last in self.stores:
+        for seg, elements, strobe, last, checked in self.stores:
             flags = LAST if last else 0
-            if self.signature:
+            if not checked:
+                data = 0
+                flags |= UNCHECKED
+            elif self.signature:
                 data = line_signature(elements, strobe)
                 flags |= SIGNATURE
             else:
@@ -175,8 +182,8 @@ class Case:
                         data |= value << 32 * position
             store_words.append(data << 48 | strobe << 16 | seg << 8 | flags)
         for suffix, words in (("ops", op_words), ("lines", line_words), ("stores", store_words)):
-            if len(words) > 4095:
-                raise RuntimeError(f"{self.name}.{suffix}: {len(words)} records, the bench holds 4095")
+            if len(words) > RECORDS:
+                raise RuntimeError(f"{self.name}.{suffix}: {len(words)} records, the bench holds {RECORDS}")
             text = [header, f"{len(words):x}"] + [f"{word:x}" for word in words]
             (CASES / f"{self.name}.{suffix}.hex").write_text("\n".join(text) + "\n")
 
@@ -206,64 +213,163 @@ def distinct_line(base, line):
 
 
 # ============================================================================
+# Cycle model of the sequencer
+# ============================================================================
+
+class Placements(cycle.Sequencer):
+    """The cycle model, keeping every FMA placement with the window of each read."""
+
+    def __init__(self, pipes, policy):
+        cycle.Sequencer.__init__(self, pipes, policy)
+        self.placed = []
+
+    def commit_fma(self, decision, placement):
+        rotation, _, _, _, forward, edges, word_set, _ = placement
+        pipe = self.pipes[decision.pipe]
+        lows = [[pipe.last_select[k][word_set][word] for word in range(4)] for k in range(3)]
+        before = pipe.contexts[-1].writer if pipe.contexts else pipe.done
+        cycle.Sequencer.commit_fma(self, decision, placement)
+        self.placed.append({
+            "op": decision.op, "pipe": decision.pipe, "start": decision.start, "rotation": rotation,
+            "edges": edges, "forward": forward, "lows": lows,
+            "previous": None if before is None else before.time,
+        })
+
+    def window_ends(self):
+        """Reads of operations that follow the one before on their pipe back to
+        back, at the low end of their window (the cycle in which the operation
+        before last selects the word) and at the high end (the cycle before the
+        word's own first selection)."""
+        low = high = both = 0
+        for placed in self.placed:
+            if placed["previous"] is None or placed["start"] - placed["previous"] != 8:
+                continue
+            ends = [0, 0]
+            for k in range(3):
+                if placed["forward"][k] is not None:
+                    continue
+                for position, edge in enumerate(placed["edges"][k]):
+                    word = (position + placed["rotation"]) % 4
+                    ends[0] += edge == placed["lows"][k][word]
+                    ends[1] += edge == placed["start"] + 2 * position - 1
+            low += ends[0]
+            high += ends[1]
+            both += bool(ends[0] and ends[1])
+        return low, high, both
+
+
+def model_op(index, word):
+    fields = decode_op(word)
+    return cycle.Op(index, fields.opcode, fields.dest, (fields.src_a, fields.src_b, fields.src_c),
+                    fields.count, fields.offset, fields.tag, fields.neg_prod, fields.neg_add,
+                    fields.round_zero)
+
+
+def schedule(records, queue=4):
+    """Runs (gap, operation) pairs through the cycle model as the bench offers
+    them. An operation is offered its gap after the handshake of the one
+    before, is taken while fewer than `queue` wait, and reaches stage 1 in the
+    cycle that follows its handshake edge."""
+    ops = [op for _, op in records]
+    sequencer = Placements(PIPES, cycle.Policy())
+    waiting = []
+    offered = 0
+    handshake = -1
+    while offered < len(ops) or waiting or sequencer.busy():
+        now = sequencer.cycle
+        if offered < len(ops) and len(waiting) < queue and now >= handshake + 1 + records[offered][0]:
+            waiting.append(ops[offered])
+            handshake = now
+            offered += 1
+        if sequencer.step([waiting[0] if waiting else None]):
+            waiting.pop(0)
+        if sequencer.cycle > 200 * len(ops) + 1000:
+            raise RuntimeError("the cycle model makes no progress")
+    return sequencer
+
+
+def bench_schedule(case, segments):
+    """The case's operations of some segments through the cycle model."""
+    records = [(gap, word) for seg, _, gap, word in case.ops if seg in segments]
+    return schedule([(gap, model_op(index, word)) for index, (gap, word) in enumerate(records)])
+
+
+def live_in(ops):
+    """Registers that the operations read before they write them."""
+    written, needed = set(), []
+    for op in ops:
+        for source in op.reads():
+            if source not in written and source not in needed:
+                needed.append(source)
+        if op.writes_register():
+            written.add(op.dest)
+    return needed
+
+
+def add_model_ops(case, ops, kind, bf16=False, flags=False):
+    """Operations of the cycle model's workloads, their loads with fresh lines."""
+    for op in ops:
+        if op.opcode == cycle.OP_LOAD:
+            case.load(op.dest, count=op.count, offset=op.offset, kind=kind)
+        elif op.opcode == cycle.OP_STORE:
+            case.store(op.src[0], count=op.count, offset=op.offset)
+        elif op.is_fma():
+            bits = [case.rng.getrandbits(1) if flags else 0 for _ in range(3)]
+            case.fma(op.dest, *op.src, bf16=bf16, neg_prod=bits[0], neg_add=bits[1], round_zero=bits[2])
+        else:
+            case.nop(op.opcode)
+
+
+# ============================================================================
 # Runs
 # ============================================================================
 
-def workload(name, bf16, groups):
-    """Renamed FMAs with one load and one store per three, back to back.
+# Iterations of the streaming kernels and operations of the short-distance
+# mix. The bench holds 8191 records of each kind, and each kernel load and
+# store moves four lines.
+FULL_ITERATIONS = 480
+HALF_ITERATIONS = 160
+SHORT_OPERATIONS = 700
+BF16_ITERATIONS = 320
 
-    Sources are drawn from architectural registers that none of the last four
-    operations wrote, as a scheduled loop would, so that the run measures the
-    sequencer and banks rather than dependence chains.
-    """
-    case = Case(name, 11 if bf16 else 7, signature=True)
+
+def workload(name, bf16):
+    """The cycle model's throughput workloads, each after a segment that loads
+    the registers it reads first. FP32: the streaming kernel (segment 1), the
+    half-rate kernel (3) and the short-distance mix (5). BF16: the kernel in
+    packed BF16 (segment 1)."""
+    seed = 11 if bf16 else 7
+    case = Case(name, seed, signature=True)
     kind = HASH_BF16 if bf16 else HASH_FP32
-    free = FreeList(case.rng)
-    architectural = 32
-    recent = []
-
-    case.seg(0)
-    mapping = []
-    for _ in range(architectural):
-        register = free.take()
-        case.load(register, kind=kind)
-        mapping.append(register)
-
-    def rename(arch):
-        new = free.take()
-        free.give(mapping[arch])
-        mapping[arch] = new
-        recent.append(arch)
-        del recent[:-4]
-        return new
-
-    def settled():
-        return mapping[case.rng.choice([arch for arch in range(architectural) if arch not in recent])]
-
-    case.seg(1)
-    for _ in range(groups):
-        slots = ["fma", "fma", "fma", "load", "store"]
-        case.rng.shuffle(slots)
-        for slot in slots:
-            if slot == "fma":
-                a, b, c = settled(), settled(), settled()
-                dest = rename(case.rng.randrange(architectural))
-                case.fma(dest, a, b, c, bf16=bf16, neg_prod=case.rng.getrandbits(1),
-                         neg_add=case.rng.getrandbits(1), round_zero=case.rng.getrandbits(1))
-            elif slot == "load":
-                case.load(rename(case.rng.randrange(architectural)), kind=kind)
-            else:
-                case.store(settled())
-
-    case.seg(2)
-    for arch in range(0, architectural, 4):
-        case.store(mapping[arch])
+    if bf16:
+        parts = [(cycle.streaming_kernel(seed, BF16_ITERATIONS, cycle.KERNEL_FULL), False)]
+    else:
+        parts = [(cycle.streaming_kernel(seed, FULL_ITERATIONS, cycle.KERNEL_FULL), False),
+                 (cycle.streaming_kernel(seed + 1, HALF_ITERATIONS, cycle.KERNEL_HALF), False),
+                 (cycle.recent_sources_workload(seed + 2, SHORT_OPERATIONS, 4, 24), True)]
+    for number, (ops, flags) in enumerate(parts):
+        case.seg(2 * number)
+        for register in live_in(ops):
+            case.load(register, kind=kind)
+        case.seg(2 * number + 1)
+        add_model_ops(case, ops, kind, bf16=bf16, flags=flags)
     return case
 
 
+# A store whose placement fails tries again two cycles later, so a store that
+# waits for its source starts at the first fitting cycle or one after it. The
+# latency run offers each dependent store twice, one cycle apart, and the
+# earlier of the two lines shows the first fitting cycle.
+LOAD_STORE_GAPS = (2, 3)
+CHAIN_STORE_GAPS = (8, 9)
+
+
 def latency():
+    """Segment 1 a store alone, 2 and 3 a load and its store, 4 to 11 chains
+    of 1 to 4 FMAs and their store (two segments a length), 12 and 13 the
+    late store credit."""
     case = Case("latency", 3)
-    x, y, z, w, loaded = 10, 21, 35, 44, 60
+    x, y, z, w = 10, 21, 35, 44
 
     case.seg(0)
     for index, register in enumerate((x, y, z, w)):
@@ -273,28 +379,34 @@ def latency():
     case.seg(1)
     case.store(x)
 
-    # load and a dependent store; its lines are sent with the setup
-    case.seg(2)
-    case.load(loaded, data=[distinct_line(7, k) for k in range(4)])
-    case.store(loaded)
+    # load and a dependent store; their lines are sent with the setup
+    for number, gap in enumerate(LOAD_STORE_GAPS):
+        case.seg(2 + number)
+        case.load(60 + number, data=[distinct_line(7 + number, k) for k in range(4)])
+        case.store(60 + number, gap=gap)
 
     # chains of 1 to 4 dependent FMAs, each ending in a store
     for length in range(1, 5):
-        case.seg(2 + length)
-        source = x
-        for k in range(length):
-            dest = 100 + 10 * length + k
-            case.fma(dest, source, y, z)
-            source = dest
-        case.store(source)
+        for number, gap in enumerate(CHAIN_STORE_GAPS):
+            case.seg(2 + 2 * length + number)
+            source = x
+            for k in range(length):
+                dest = 100 + 10 * length + 5 * number + k
+                case.fma(dest, source, y, z)
+                source = dest
+            case.store(source, gap=gap)
 
     # credit taken up by two full stores, then one line waits for a late credit
-    case.seg(7)
+    case.seg(12)
     case.store(y)
     case.store(z)
-    case.seg(8)
+    case.seg(13)
     case.store(w, count=8)
     return case
+
+
+# First segment of the loads that run back to back; those below stand alone.
+LOADS_BATCH = 100
 
 
 def loads():
@@ -305,10 +417,10 @@ def loads():
     for register in pool:
         case.load(register, kind=HASH_FP32)
 
+    # alone, each followed by dependent stores, for the latency
     segment = 1
-    counts = [0, 1, 8, 13, 32, 40, 63]
     for offset in range(8):
-        for count in counts:
+        for count in (1, 8, 13, 32, 40, 63):
             if count in (40, 63) and offset not in (0, 5):
                 continue
             case.seg(segment)
@@ -317,6 +429,16 @@ def loads():
             case.store(dest)
             case.store(dest, count=count, offset=offset)
             segment += 1
+
+    # every count from 0 to 32 at every offset, back to back
+    for offset in range(8):
+        case.seg(LOADS_BATCH + offset)
+        for count in range(33):
+            dest = pool[(offset * 33 + count) % len(pool)]
+            case.load(dest, count=count, offset=offset, kind=HASH_BF16 if count % 2 else HASH_FP32)
+            case.store(dest)
+            if count:
+                case.store(dest, count=count, offset=offset)
     return case
 
 
@@ -419,6 +541,13 @@ def link():
     case.seg(8)
     case.restart()
     traffic(90)
+
+    # The cache restarts with the first operation already offered: a store
+    # of a register the restart left undefined, judged by strobes alone.
+    case.seg(9)
+    case.restart()
+    case.store(100, count=8, checked=False)
+    traffic(100)
     return case
 
 
@@ -518,7 +647,126 @@ def chaining():
             for position in range(3):
                 for gap in range(6):
                     group(lead, position, others, gap)
+
+    forwarding_segment(case, 5)
     return case
+
+
+# ============================================================================
+# Forwarding between every pair of pipes
+# ============================================================================
+
+# Fillers read and write odd banks, producers even ones, so that only the
+# pipes' occupancy steers where each operation goes.
+FILLER_SOURCES = (1, 5, 7)
+PRODUCER_SOURCES = (2, 4, 6)
+SAME_BANK = (10, 18)
+
+
+def group_records(pattern, position, others, producer=210, consumer=131, fillers=tuple(range(241, 256, 2))):
+    """Model operations of one group: roles f (filler), p (producer) and c
+    (consumer, which reads the producer at `position`), then a store."""
+    records = []
+    used = 0
+    for role, gap in pattern:
+        index = len(records)
+        if role == "f":
+            op = cycle.Op(index, cycle.OP_FMA, fillers[used % len(fillers)], FILLER_SOURCES)
+            used += 1
+        elif role == "p":
+            op = cycle.Op(index, cycle.OP_FMA, producer, PRODUCER_SOURCES)
+        else:
+            sources = list(others)
+            sources.insert(position, producer)
+            op = cycle.Op(index, cycle.OP_FMA, consumer, sources)
+        records.append((gap, op))
+    records.append((0, cycle.Op(len(records), cycle.OP_STORE, 0, (consumer, 0, 0), 32)))
+    return records
+
+
+def forwarded_pair(sequencer, producer, consumer, position):
+    """Pipes of a producer and its consumer, when the consumer forwarded."""
+    placed = {entry["op"].index: entry for entry in sequencer.placed}
+    if producer not in placed or consumer not in placed:
+        return None
+    forward = placed[consumer]["forward"][position]
+    if forward is None or forward[0] != placed[producer]["pipe"]:
+        return None
+    return placed[producer]["pipe"], placed[consumer]["pipe"]
+
+
+def forwarding_patterns():
+    """For every producer pipe, consumer pipe, consumer input and the two
+    kinds of other sources, the shortest group that the cycle model steers
+    there from idle pipes."""
+    wanted = {(p, q, k, same) for p in range(PIPES) for q in range(PIPES) for k in range(3)
+              for same in (False, True)}
+    found = {}
+    shapes = []
+    for before in range(PIPES + 1):
+        for spacing in itertools.product((0, 2, 5), repeat=max(0, before - 1)):
+            for producer_gap in range(9):
+                for after in range(PIPES):
+                    for consumer_gap in range(3):
+                        pattern = [("f", 30 if j == 0 else spacing[j - 1]) for j in range(before)]
+                        pattern.append(("p", 30 if before == 0 else producer_gap))
+                        pattern += [("f", 0)] * after
+                        pattern.append(("c", consumer_gap))
+                        shapes.append(pattern)
+    shapes.sort(key=len)
+    for pattern in shapes:
+        for k in range(3):
+            for same in (False, True):
+                roles = [role for role, _ in pattern]
+                sequencer = schedule(group_records(pattern, k, SAME_BANK if same else FILLER_SOURCES[1:]))
+                pair = forwarded_pair(sequencer, roles.index("p"), roles.index("c"), k)
+                if pair is not None and (*pair, k, same) in wanted:
+                    found[(*pair, k, same)] = pattern
+                    wanted.discard((*pair, k, same))
+        if not wanted:
+            return found
+    raise RuntimeError(f"no group found for {sorted(wanted)}")
+
+
+def forwarding_segment(case, segment):
+    """Every producer pipe into every input of every consumer pipe, once with
+    the consumer's other sources in odd banks and once in the producer's own
+    bank, so that all three sources of the consumer share a bank."""
+    case.seg(segment)
+    producers = [8 * k + 2 for k in range(26, 30)]
+    consumers = list(range(131, 210, 2))
+    fillers = list(range(241, 256, 2))
+    expected = []
+    count = 0
+    used = 0
+    for (p, q, k, same), pattern in sorted(forwarding_patterns().items()):
+        producer = producers[count % len(producers)]
+        consumer = consumers[count % len(consumers)]
+        count += 1
+        for role, gap in pattern:
+            if role == "f":
+                case.fma(fillers[used % len(fillers)], *FILLER_SOURCES, gap=gap)
+                used += 1
+            elif role == "p":
+                index = len(case.ops)
+                case.fma(producer, *PRODUCER_SOURCES, gap=gap)
+            else:
+                inputs = list(SAME_BANK if same else FILLER_SOURCES[1:])
+                inputs.insert(k, producer)
+                expected.append((index, len(case.ops), k, (p, q)))
+                case.fma(consumer, *inputs, gap=gap, neg_add=count % 2)
+        case.store(consumer)
+
+    # the whole segment in the model, each group as it was found alone
+    first = next(i for i, record in enumerate(case.ops) if record[0] == segment)
+    sequencer = bench_schedule(case, {segment})
+    seen = {forwarded_pair(sequencer, producer - first, consumer - first, k) + (k,)
+            if forwarded_pair(sequencer, producer - first, consumer - first, k) else None
+            for producer, consumer, k, _ in expected}
+    seen.discard(None)
+    case.notes.append(f"segment {segment}: the cycle model forwards {len(seen)} of 27 pipe and input pairs")
+    if len(seen) != PIPES * PIPES * 3:
+        raise RuntimeError(f"{case.name}: the cycle model forwards only {len(seen)} pipe and input pairs")
 
 
 def conflicts():
@@ -590,7 +838,58 @@ def conflicts():
             case.fma(2, *operands, gap=gaps[2])
             case.store(2)
             case.store(10)
+
+    # A store and an FMA on an idle quad. Every word's window opens at the
+    # same edge, so only the one capture a cycle of each buffer spreads the
+    # reads of one source.
+    case.seg(8)
+    pairs = [
+        ("store", other[0], (1, 7, bank[0])),
+        ("fma", 13, (1, 7, bank[0])),
+        ("fma", bank[3], (bank[0], bank[1], bank[2])),
+        ("store", bank[4], (bank[5], bank[6], other[2])),
+        ("store", other[3], (other[4], other[5], other[3])),
+    ]
+    for index, (first, stored, sources) in enumerate(pairs):
+        if first == "store":
+            case.store(stored, gap=30)
+            case.fma(220 + index, *sources)
+        else:
+            case.fma(220 + index, *sources, gap=30)
+            case.store(stored)
+        case.store(220 + index, gap=30)
+
+    # back-to-back FMAs on one pipe, with reads at both ends of their windows
+    window_segment(case, 9, bank + other + [1, 7, 13, 37])
     return case
+
+
+def window_segment(case, segment, pool, length=36):
+    """Independent FMAs that the cycle model places back to back on their
+    pipes, with some of their reads at the first edge of the window (the
+    cycle in which the operation before last selects the word) and some at
+    the last (the cycle before the word's first selection). Seeds are tried
+    until one operation has both."""
+    for seed in range(1, 200):
+        rng = random.Random(seed)
+        trial = Case(case.name, seed)
+        trial.ops = []
+        trial.seg(segment)
+        for k in range(length):
+            trial.op(encode_op(OPC_FMA, dest=160 + k, src_a=rng.choice(pool), src_b=rng.choice(pool),
+                               src_c=rng.choice(pool)), gap=30 if k == 0 else 0)
+        low, high, both = bench_schedule(trial, {segment}).window_ends()
+        if low and high and both:
+            break
+    else:
+        raise RuntimeError(f"{case.name}: no seed gives reads at both ends of a window")
+    case.seg(segment)
+    for _, _, gap, word in trial.ops:
+        case.op(word, gap)
+    for k in range(length):
+        case.store(160 + k)
+    case.notes.append(f"segment {segment}: seed {seed}, the cycle model reads {low} words at the first edge "
+                      f"of their window and {high} at the last, both in {both} operations")
 
 
 FP32_SPECIALS = {
@@ -695,6 +994,16 @@ def special():
             case.fma(dest, *registers, bf16=bf16, neg_prod=flags & 1, neg_add=flags >> 1 & 1, round_zero=flags >> 2)
             case.store(dest)
             dest += 1
+
+    # An FMA writes all 32 elements whatever its count, offset and tag fields.
+    case.seg(3)
+    registers = sets[0][0]
+    for count in list(range(33)) + [40, 63]:
+        dest = 140 + count % 40
+        case.op(encode_op(OPC_FMA, dest=dest, src_a=registers[count % 3], src_b=registers[(count + 1) % 3],
+                          src_c=registers[(count + 2) % 3], count=count, offset=count % 8,
+                          tag=rng.randrange(128)))
+        case.store(dest)
     return case
 
 
@@ -738,10 +1047,13 @@ def resets():
         case.fma(20 + k, 10 + k % 3, 11, 12)
         case.store(20 + k)
 
-    # short recovery after each vrst_n, first operation offered during reset
+    # Short recovery after each vrst_n, the first operation offered during
+    # reset. It is a store of a register that the reset left undefined, so its
+    # line is judged by strobes alone.
     for sweep in range(48):
         case.seg(1 + sweep)
         case.restart()
+        case.store(30 + sweep % 8, count=8, checked=False)
         case.load(30 + sweep % 8, count=8, kind=HASH_FP32 if sweep % 2 else HASH_BF16)
         case.store(30 + sweep % 8, count=8)
 
@@ -806,8 +1118,8 @@ def random_mix():
 
 
 RUNS = {
-    "workload": lambda: workload("workload", False, 240),
-    "bf16": lambda: workload("bf16", True, 240),
+    "workload": lambda: workload("workload", False),
+    "bf16": lambda: workload("bf16", True),
     "latency": latency,
     "loads": loads,
     "stores": stores,
@@ -823,7 +1135,7 @@ RUNS = {
 
 def show(name, index):
     case = RUNS[name]()
-    seg, elements, strobe, last = case.stores[index]
+    seg, elements, strobe, last, _ = case.stores[index]
     values = " ".join("--------" if v is None else f"{v:08x}" for v in elements)
     print(f"{name} store {index}: segment {seg} strobe {strobe:08x} last {int(last)}")
     print(f"  elements 0..7: {values}")
@@ -842,6 +1154,8 @@ def main():
         case = RUNS[name]()
         case.write()
         print(f"{name}: {len(case.ops)} operations, {len(case.lines)} lines, {len(case.stores)} store lines")
+        for note in case.notes:
+            print(f"  {note}")
 
 
 if __name__ == "__main__":

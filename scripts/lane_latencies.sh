@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# lane_latencies.sh  Quad testbench with probes in every lane copy
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=4
+out=build/checks/lanes
+while getopts "j:o:h" option; do
+  case $option in
+    j) jobs=$OPTARG ;;
+    o) out=$OPTARG ;;
+    *) echo "usage: $0 [-j JOBS] [-o DIR]" >&2
+       echo "  builds vpu_tb_lanes and runs every run of the quad bench, logs in DIR" >&2
+       exit 2 ;;
+  esac
+done
+
+# The sign-off bench may not reach inside the design, so its runs repeat here
+# inside a wrapper whose probes read each lane's banks, buffers, pipes and
+# store station and hold every fixed latency in every copy.
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('designs/quad.json'))['files']))") || exit 1
+bench=$(python3 -c "import json; print(' '.join(json.load(open('designs/quad.json'))['bench']['files']))") || exit 1
+runs=$(python3 -c "import json; print('\n'.join(json.load(open('designs/quad.json'))['bench']['plusargs']))") || exit 1
+
+rm -rf "$out"
+mkdir -p "$out"
+
+# ============================================================================
+# Build
+# ============================================================================
+
+if ! verilator --binary --timing --assert -j "$jobs" --build-jobs "$jobs" --timescale 1ns/1ps \
+       -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+       --top-module vpu_tb_lanes -Mdir "$out/obj" -o sim \
+       macros/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv $rtl $bench \
+       tb/vpu_tb_lane_probe.sv tb/vpu_tb_lanes.sv > "$out/build.log" 2>&1; then
+  echo "FAIL: lane latencies, the probe bench did not build (see $out/build.log)"
+  exit 1
+fi
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+# A run passes when its last line is BENCH PASS and no error, failed
+# assertion or fatal message stands in its log.
+failed=0
+count=0
+while IFS= read -r plusargs; do
+  [ -n "$plusargs" ] || continue
+  count=$((count + 1))
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$out/run.$name.log"
+  status=PASS
+  if ! timeout 300 "$out/obj/sim" $plusargs +period_ns=1.25 > "$log" 2>&1; then
+    status=FAIL
+  elif [ "$(tail -n 1 "$log")" != "BENCH PASS" ]; then
+    status=FAIL
+  elif grep -Eq "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log"; then
+    status=FAIL
+  fi
+  [ "$status" = PASS ] || failed=$((failed + 1))
+  printf "%-4s  %s\n" "$status" "$name"
+done <<< "$runs"
+
+if [ "$count" -eq 0 ]; then
+  echo "FAIL: lane latencies, no run found in designs/quad.json"
+  exit 1
+fi
+if [ "$failed" -ne 0 ]; then
+  echo "FAIL: lane latencies, $failed of $count runs failed, logs in $out"
+  exit 1
+fi
+echo "PASS: lane latencies, $count runs with probes in every lane, logs in $out"
