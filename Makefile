@@ -54,7 +54,7 @@ $(BUILD)/%/stamps/cts:        flow/cts.tcl flow/netlist.tcl flow/stage_checks.tc
 $(BUILD)/%/stamps/route:      flow/route.tcl flow/stage_checks.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(BUILD)/%/stamps/final:      flow/final.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(BUILD)/%/stamps/gds:        flow/gds.py FORCE ; $(stamp)
-$(BUILD)/%/stamps/picture:    scripts/picture.tcl FORCE ; $(stamp)
+$(BUILD)/%/stamps/picture:    scripts/picture.py FORCE ; $(stamp)
 
 $(LANE)/stamps/synth: $(LANE_RTL) constraints/lane.sdc constraints/lane_func.sdc tools/synth.tcl tools/tools.mk FORCE ; $(stamp)
 $(QUAD)/stamps/synth: $(QUAD_RTL) constraints/quad.sdc constraints/quad_func.sdc tools/synth.tcl tools/tools.mk FORCE ; $(stamp)
@@ -177,15 +177,21 @@ $(VIEWS)/vpu_lane.lef $(VIEWS)/vpu_lane.v $(VIEWS)/vpu_lane.spef: $(VIEWS)/vpu_l
 
 pictures: $(LANE)/final.png $(QUAD)/final.png
 
-$(LANE)/final.png: PICTURE_LEFS :=
-$(LANE)/final.png: PICTURE_RESOLUTION := 0.3
-$(QUAD)/final.png: PICTURE_LEFS = $(VIEWS)/vpu_lane.lef
-$(QUAD)/final.png: PICTURE_RESOLUTION := 0.6
+# Placement pictures drawn from the DEF, with no wires or power grid.
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MEMORY_LEF)
+
+$(LANE)/final.png: PICTURE_TOP := vpu_lane
+$(LANE)/final.png: PICTURE_WIDTH := 300
+$(LANE)/final.png: PICTURE_BLOCKS :=
+$(QUAD)/final.png: PICTURE_TOP := vpu_quad
+$(QUAD)/final.png: PICTURE_WIDTH := 900
+$(QUAD)/final.png: PICTURE_BLOCKS = --lef $(VIEWS)/vpu_lane.lef --block vpu_lane=$(LANE)/final.def
+$(QUAD)/final.png: $(LANE)/final.def
 
 $(BUILD)/%/final.png: $(BUILD)/%/final.def $(BUILD)/%/stamps/picture
-	@QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' PICTURE_DEF=$< PICTURE_LEFS='$(PICTURE_LEFS)' \
-	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_PNG=$@ \
-	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+	@$(LAYOUT_PYTHON) scripts/picture.py --def $< --top $(PICTURE_TOP) --png $@ --width $(PICTURE_WIDTH) \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) $(PICTURE_BLOCKS) > $(BUILD)/$*/logs/picture.log 2>&1
 
 # ============================================================================
 # Checks
@@ -244,7 +250,7 @@ BENCH_LOGS      ?=
 CHECKS          := $(BUILD)/checks
 CELL_MODELS     := $(CHECKS)/models/asap7_cells.v
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-OWN_CHECKS      := scan-shift reset-x flat-timing targets
+OWN_CHECKS      := scan-shift reset-x flat-timing lane-latencies targets
 
 export LANE_NETLIST QUAD_NETLIST LANE_DEF QUAD_DEF LANE_SPEF_SS LANE_SPEF_FF QUAD_SPEF_SS QUAD_SPEF_FF BENCH_LOGS
 
@@ -269,6 +275,12 @@ reset-x: $(CELL_MODELS)
 flat-timing:
 	@$(CHECK_SETTINGS) python3 scripts/flat_timing.py
 
+# The sign-off bench's runs again, with probes in each lane copy. The targets
+# read the fixed latencies from these logs.
+lane-latencies:
+	@mkdir -p $(CHECKS); scripts/lane_latencies.sh -j $(THREADS) -o $(CHECKS)/lanes > $(CHECKS)/lane_latencies.txt; \
+	status=$$?; cat $(CHECKS)/lane_latencies.txt; exit $$status
+
 targets:
 	@$(CHECK_SETTINGS) python3 scripts/targets.py
 
@@ -277,7 +289,7 @@ own-checks:
 	@mkdir -p $(CHECKS); status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 || status=1; done; \
 	grep -h '^\(PASS\|FAIL\):' $(CHECKS)/scan_shift.txt $(CHECKS)/reset_x.txt $(CHECKS)/flat_timing.txt \
-	  $(CHECKS)/targets.txt | tee $(CHECKS)/own_checks.txt; \
+	  $(CHECKS)/lane_latencies.txt $(CHECKS)/targets.txt | tee $(CHECKS)/own_checks.txt; \
 	exit $$status
 
 # ============================================================================

@@ -66,9 +66,9 @@ set vclk_arrival [at_mean_arrival vclk]
 # ============================================================================
 
 # One set for all four places, derived for lane 3. A feedthrough gets what
-# the two budgets leave of the cycle, 130 ps.
-set input_budget  540
-set output_budget 540
+# the two budgets leave of the cycle, 160 ps.
+set input_budget  600
+set output_budget 450
 
 set bus_inputs [get_ports {cmd_in[*] ld_in[*] st_in[*]}]
 set_input_delay  {*}$vclk_arrival -max $input_budget $bus_inputs

@@ -33,14 +33,14 @@ sdc  = ["constraints/lane_shift.sdc"]
 [[timing.port]]
 name      = ["cmd_in*", "ld_in*", "st_in*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.540]
+input_ns  = [0.0, 0.600]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["cmd_out*", "ld_out*", "st_out*"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.540]
+output_ns = [0.0, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -48,14 +48,14 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["rst_n", "scan_in*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.540]
+input_ns  = [0.0, 0.600]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.540]
+output_ns = [0.0, 0.450]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
@@ -78,5 +78,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # ----------------------------------------------------------------------------
 
+# The workload run also holds the two reported mixes; power is taken over
+# the target kernel alone.
 [power]
 workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"

@@ -156,5 +156,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # ----------------------------------------------------------------------------
 
+# The workload run also holds the two reported mixes; power is taken over
+# the target kernel alone.
 [power]
 workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"

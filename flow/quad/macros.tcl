@@ -82,3 +82,20 @@ foreach {column x orient} [list load $load_x R0 store $store_x MY] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# ============================================================================
+# North channel
+# ============================================================================
+
+# Strip logic spread into the north channel over lane 0 and crowded the
+# corner where the lane buses, the clock spine and the scan stitching meet
+# (2,474 cells there at three pipes, 1,406 gcells over the router's adjusted
+# capacity). A soft blockage keeps global placement out of the channel east
+# of the strip, while the clock tree and repair may still put buffers there.
+set strip_right [expr {$llx + $strip_width}]
+set channel_low [expr {$lly + $lane_height}]
+set channel_box [list [microns $strip_right] [microns $channel_low] \
+                      [microns [lindex $core_area 2]] [microns [lindex $core_area 3]]]
+set channel_blockage [odb::dbBlockage_create [block] {*}$channel_box]
+$channel_blockage setSoft
+puts [format "floorplan: soft blockage over the north channel from x %.2f, y %.2f" $strip_right $channel_low]
