@@ -324,7 +324,8 @@ class Policy:
     def __init__(self, rotations=1, horizon=10, depth=2, sets=1, store_sets=2,
                  store_depth=4, load_depth=5, load_ahead=16, load_choices=6,
                  latest=False, split=False, retry=2, lead=1, slip=2, store_lead=0,
-                 store_latest=False, reach=8, serial=False):
+                 store_latest=False, reach=8, serial=False, triple="ends"):
+        self.triple = triple              # three sources in one bank: "ends" or "classes" modulo 3
         self.rotations = rotations        # word orders tried at one start
         self.horizon = horizon            # latest start, cycles after the stage-1 cycle
         self.depth = depth                # FMA contexts per pipe, the running one included
@@ -582,7 +583,7 @@ class Sequencer:
     # Reads inside their windows
     # ------------------------------------------------------------------------
 
-    def pick_read(self, bank, buffer, low, high, taken, ports, latest, allowed=None):
+    def pick_read(self, bank, buffer, low, high, taken, ports, latest, allowed=None, skip=0):
         """Edge of one word's read in [low, high]: its bank and its buffer's
         capture port free. Raises Failure with the cause when there is none."""
         if self.policy.reach:
@@ -598,6 +599,9 @@ class Sequencer:
                 continue
             bank_free = True
             if buffer in self.ports[edge] or (edge, buffer) in ports:
+                continue
+            if skip:
+                skip -= 1
                 continue
             return edge
         raise Failure("buffer port" if bank_free else "bank read")
@@ -657,8 +661,9 @@ class Sequencer:
         # three picks of one position are made side by side, each seeing the
         # picks of the positions before it. Sources in one bank (equal
         # modulo 8) would meet there: of a pair, the first takes the earliest
-        # free edge and the second the latest, and three take edges of their
-        # own class modulo 3. A serial policy lets every pick see all before it.
+        # free edge and the second the latest; of three, the third takes the
+        # latest but one. The placement fails where two picks still meet. A
+        # serial policy lets every pick see all before it.
         for k in range(3):
             edges[k] = [] if forward[k] is None else None
         for position in range(WORDS):
@@ -682,10 +687,17 @@ class Sequencer:
                          if forward[j] is None and op.src[j] % BANKS == source % BANKS]
                 if not self.policy.serial and len(group) == 2:
                     latest = group.index(k) == 1
-                elif not self.policy.serial and len(group) == 3:
-                    allowed = lambda edge, rank=k: edge % 3 == rank
+                skip = 0
+                if not self.policy.serial and len(group) == 3:
+                    if self.policy.triple == "classes":
+                        allowed = lambda edge, rank=k: edge % 3 == rank
+                    else:
+                        # the first source takes the earliest free edge, the
+                        # second the latest and the third the latest but one
+                        latest = k >= 1
+                        skip = 1 if k == 2 else 0
                 try:
-                    edge = self.pick_read(bank, buffer, low, high, seen, seen_ports, latest, allowed)
+                    edge = self.pick_read(bank, buffer, low, high, seen, seen_ports, latest, allowed, skip)
                 except Failure as failure:
                     if failure.cause == "window":
                         ready = producer is not None and producer.readable(word) > high
@@ -771,10 +783,14 @@ class Sequencer:
         if len(self.stores) >= self.policy.store_depth:
             return "store order"
         word_set = self.store_next_set
-        start = max(decision.start or -100, self.store_free,
-                    self.cycle + READ_FIRST + 1 + self.policy.store_lead)
-        decision.start = start
         words = store_words(op.count)
+        # the start at which every word is readable before the station takes it
+        ready = -100
+        if decision.producer is not None:
+            ready = max(decision.producer.readable(word) + 1 - word for word in range(words))
+        start = max(decision.start or -100, self.store_free,
+                    self.cycle + READ_FIRST + 1 + self.policy.store_lead, ready)
+        decision.start = start
         producer = decision.producer
         last = self.store_select[word_set]
         taken = set()
@@ -1072,6 +1088,7 @@ def main():
     parser.add_argument("--load-ahead", type=int, default=16)
     parser.add_argument("--reach", type=int, default=8, help="edges searched back from a window's end, 0 all")
     parser.add_argument("--serial", action="store_true", help="each read sees every earlier pick")
+    parser.add_argument("--triple", default="ends", choices=["ends", "classes"])
     parser.add_argument("--split", action="store_true", help="loads and stores from their own queue")
     parser.add_argument("--only", help="run only this workload")
     parser.add_argument("--cases", help="folder for the testbench's operation lists")
@@ -1087,7 +1104,7 @@ def main():
                     retry=arguments.retry, lead=arguments.lead, slip=arguments.slip,
                     store_lead=arguments.store_lead, load_choices=arguments.load_choices,
                     load_ahead=arguments.load_ahead, store_latest=arguments.store_latest,
-                    reach=arguments.reach, serial=arguments.serial)
+                    reach=arguments.reach, serial=arguments.serial, triple=arguments.triple)
     print("policy: " + policy.describe())
     print("kernel distance D = %d operations, seed %d, %d iterations" % (
         KERNEL_DISTANCE, arguments.seed, arguments.iterations))

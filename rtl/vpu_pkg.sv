@@ -8,7 +8,7 @@ package vpu_pkg;
   // Sizes
   // ==========================================================================
 
-  localparam int FMA_PIPES   = 2;
+  localparam int FMA_PIPES   = 3;
   localparam int LANES       = 4;
   localparam int BANKS       = 8;
   localparam int BANK_ROWS   = 128;
@@ -24,10 +24,55 @@ package vpu_pkg;
   localparam int MAX_COUNT   = 32;
   localparam int STROBE_SLOTS = 16;
 
-  // operand buffers: three per pipe (a, b, c), then the store buffer
+  // operand buffers: three per pipe (a, b, c), then the store buffer. Each
+  // holds the four lane words of its source; the store buffer has two sets
+  // of four words, word index {set, word}.
   localparam int OBUFS       = 3 * FMA_PIPES + 1;
   localparam int OBUF_STORE  = 3 * FMA_PIPES;
   localparam int SRC_W       = 4;
+  localparam int OBUF_WORDS  = 4;
+  localparam int STORE_SETS  = 2;
+  localparam int STORE_WORDS = OBUF_WORDS * STORE_SETS;
+
+  // ==========================================================================
+  // Sequencer policy
+  // ==========================================================================
+
+  // Stage 1 puts an FMA start at most SEQ_HORIZON cycles after the first
+  // stage-2 cycle. A read takes the earliest free edge among the last
+  // SEQ_WINDOW edges of its window, and a result word waits up to SEQ_SLIP
+  // cycles for its bank write port. A load's first buffer read lies at most
+  // SEQ_LOAD_AHEAD cycles after the earliest, at one of SEQ_LOAD_CHOICES
+  // bases.
+  localparam int SEQ_HORIZON      = 10;
+  localparam int SEQ_LEAD         = 1;
+  localparam int SEQ_WINDOW       = 8;
+  localparam int SEQ_SLIP         = 2;
+  localparam int SEQ_CONTEXTS     = 2;
+  localparam int SEQ_STORES       = 4;
+  localparam int SEQ_LOADS        = 5;
+  localparam int SEQ_LOAD_AHEAD   = 16;
+  localparam int SEQ_LOAD_CHOICES = 6;
+
+  // Retries move an FMA start on by two cycles a cycle, so stage 2 tries
+  // starts beyond the horizon, and a store starts where its producer's words
+  // are readable and its station is free. SEQ_FMA_REACH and SEQ_STORE_REACH
+  // bound those starts, relative to the stage-2 cycle, and assertions hold
+  // them.
+  localparam int SEQ_FMA_REACH    = 18;
+  localparam int SEQ_STORE_REACH  = 40;
+
+  // Column c of a reservation table is edge now + 3 + c. The read table ends
+  // at the last store read (T + 2) and the capture table of the FMA buffers
+  // at the last forwarded capture (S + 6). The write table ends at the last
+  // slipped word write of an FMA (S + 14) and the last word write of a load
+  // at its latest base (now + 2 + SEQ_LOAD_AHEAD + SEQ_LOAD_CHOICES - 1 + 8).
+  localparam int SEQ_READ_EDGES   = (SEQ_FMA_REACH + 3 > SEQ_STORE_REACH) ?
+                                    SEQ_FMA_REACH + 3 : SEQ_STORE_REACH;
+  localparam int SEQ_PORT_EDGES   = SEQ_FMA_REACH + 4;
+  localparam int SEQ_LOAD_LAST    = SEQ_LOAD_AHEAD + SEQ_LOAD_CHOICES + 6;
+  localparam int SEQ_WRITE_EDGES  = (SEQ_FMA_REACH + 12 > SEQ_LOAD_LAST + 1) ?
+                                    SEQ_FMA_REACH + 12 : SEQ_LOAD_LAST + 1;
 
   // lane scan chains and quad scan chains
   localparam int LANE_CHAINS = 2;
@@ -66,13 +111,17 @@ package vpu_pkg;
   // Command word, strip to every lane, one per cycle
   // ==========================================================================
 
+  // word: {set, word} of the buffer that is written (set only in the store
+  // buffer); half: element half written by a forwarded result
   typedef struct packed {
     logic             en;
     logic [SRC_W-1:0] src;
-    logic             slot;
+    logic [2:0]       word;
     logic             half;
   } obuf_cmd_t;
 
+  // slip: cycles that the word completed by an odd element waits for its
+  // bank write (0 to 2)
   typedef struct packed {
     logic             valid;
     logic [2:0]       elem;
@@ -80,6 +129,7 @@ package vpu_pkg;
     logic             round_zero;
     logic             neg_prod;
     logic             neg_add;
+    logic [1:0]       slip;
     logic [REG_W-1:0] dest;
   } pipe_cmd_t;
 
@@ -92,7 +142,7 @@ package vpu_pkg;
     logic [REG_W-1:0]            ld_dest;
     logic [1:0]                  ld_word;
     logic                        st_en;
-    logic                        st_slot;
+    logic [2:0]                  st_word;
   } cmd_t;
 
   localparam int CMD_W = $bits(cmd_t);

@@ -1,142 +1,169 @@
 // ----------------------------------------------------------------------------
-// vpu_seq_place.sv  Issue stage 2: bank read and write placement of an FMA
+// vpu_seq_place.sv  Issue stage 2: reads, captures and writes of an FMA
 // ----------------------------------------------------------------------------
 
 module vpu_seq_place
   import vpu_pkg::*;
 #(
-  parameter int READ_COLUMNS  = 10,
-  parameter int WRITE_COLUMNS = 14
+  parameter int READ_EDGES  = SEQ_READ_EDGES,
+  parameter int PORT_EDGES  = SEQ_PORT_EDGES,
+  parameter int WRITE_EDGES = SEQ_WRITE_EDGES,
+  parameter int FLOOR       = 5 + SEQ_LEAD,
+  parameter int TIME_LO     = -12,
+  parameter int TIME_HI     = 28
 ) (
-  input  logic [1:0]                              sigma,
-  input  logic                                    triple,
-  input  logic [2:0]                              dest_bank,
-  input  logic [3*REG_W-1:0]                      src,
+  // start S = now + sigma, sigma one-hot, a copy for each position and one
+  // for the reservations
+  input  logic [SEQ_FMA_REACH:FLOOR]        start      [5],
+  input  logic                              at_free,
+  // bank of word i of every source, one-hot
+  input  logic [BANKS-1:0]                  src_bank   [4][3],
+  input  logic [BANKS-1:0]                  dest_bank,
 
-  // producers from stage 1 and their distances S - T
-  input  logic [2:0]                              found,
-  input  logic [2:0]                              found_load,
-  input  logic [20:0]                             found_distance,
-  input  logic [41:0]                             found_at_least,
-  input  logic [20:0]                             found_first,
-  input  logic [11:0]                             found_rotation,   // one-hot
+  // pair ab, ac, bc: bit d set when the second source's bank is the first's + 2d
+  input  logic [3:0]                        same_bank  [3],
 
-  // the chosen pipe's last captures and slot use, relative to now
-  input  logic [14:0]                             capture_in,
-  input  logic [9:0]                              slot_use_in,
+  // pairs ab, ac, bc of sources that read one bank, all three, and the
+  // sources that take the latest edge (of three, b the latest and c the
+  // latest but one)
+  input  logic [2:0]                        pair,
+  input  logic                              triple,
+  input  logic [2:1]                        latest,
 
-  // reservation tables, column 0 is now + 4 (reads) and now + 7 (writes)
-  input  logic [READ_COLUMNS-1:0][BANKS-1:0]      read_busy,
-  input  logic [WRITE_COLUMNS-1:0][BANKS-1:0]     write_busy,
+  // sources that forward, and the producers: times relative to now as
+  // thermometers, bit x set when the time is x or sooner
+  input  logic [2:0]                        forward,
+  input  logic [TIME_HI:TIME_LO]            found_bits [3],
 
-  output logic                                    ok,
-  output logic [1:0]                              rotation,
-  output logic [2:0]                              forward,
-  output logic [5:0]                              forward_distance,
-  output logic [11:0]                             early,
-  output logic [READ_COLUMNS-1:0][BANKS-1:0]      read_set,
-  output logic [WRITE_COLUMNS-1:0][BANKS-1:0]     write_set
+  // how word i of source k becomes readable, one-hot: no producer, a load,
+  // an FMA with write delay 0, 1 or 2
+  input  logic [4:0]                        readable   [4][3],
+
+  // tables, column c is edge now + 3 + c; captures of the chosen pipe's buffers
+  input  logic [READ_EDGES-1:0][BANKS-1:0]  read_busy,
+  input  logic [PORT_EDGES-1:0][2:0]        port_busy,
+  input  logic [WRITE_EDGES-1:0][BANKS-1:0] write_busy,
+
+  output logic                              ok,
+  output logic [2:0]                        offset     [4][3],
+  output logic [1:0]                        slip       [4],
+  // reads relative to S, index 2i + t being edge S - 8 + 2i + t, and the
+  // other reservations at their columns
+  output logic [SEQ_WINDOW+5:0]             read_rel   [BANKS],
+  output logic [SEQ_WINDOW+5:0]             port_rel   [3],
+  output logic [PORT_EDGES-1:0][2:0]        port_set,
+  output logic [WRITE_EDGES-1:0][BANKS-1:0] write_set
 );
 
-  // The start S is now + 5 + sigma. A read of the word at position i with
-  // offset o (0 late, 1 early, 2 for the third source of a triple) is captured
-  // at S + 2i - 1 - o, which is window column j = 2i + 2 - o, table column
-  // sigma + j - 2. Its write reaches the bank write register at S + 2i + 6,
-  // table column sigma + 4 + 2i.
+  // The read of word i of source k lies between the latest of now + 4, the
+  // producer's readable edge and S + 2i - 8, and S + 2i - 1, and one edge
+  // later when S is the pipe's free time, since the previous operation on
+  // the pipe selects word i until S + 2i - 7. Reads go by position. The
+  // three reads of one position are picked side by side, each seeing the
+  // picks of the positions before it. Sources in one bank share its read
+  // port: of a pair the first takes the earliest free edge and the second
+  // the latest, and of three a takes the earliest, b the latest and c the
+  // latest but one. Two picks that still meet fail the placement. Word i is
+  // written at S + 2i + 6 plus its slip.
+  //
+  // Which columns are open does not depend on S, so it is found first for
+  // every column. The picks then work on the window of each position:
+  // offset t of position i is edge S + 2i - 8 + t, column sigma + 2i - 11 + t.
 
-  logic [REG_W-1:0] source [3];
-  logic [3:0]       sigma_full;
+  localparam int WINDOW = SEQ_WINDOW;
+  localparam int LATEST = SEQ_FMA_REACH;
+  localparam int PICKS  = LATEST + 3;
 
-  assign source[0]  = src[REG_W-1:0];
-  assign source[1]  = src[2*REG_W-1:REG_W];
-  assign source[2]  = src[3*REG_W-1:2*REG_W];
-  assign sigma_full = 4'd5 + 4'(sigma);
+  function automatic logic settled(input logic [TIME_HI:TIME_LO] bits, input int x);
+    if (x < TIME_LO) begin
+      settled = 1'b0;
+    end else if (x > TIME_HI) begin
+      settled = 1'b1;
+    end else begin
+      settled = bits[x];
+    end
+  endfunction
 
   // ==========================================================================
-  // Read window and each source's four banks
+  // Open columns
   // ==========================================================================
 
-  logic [8:0] window [BANKS];
-  logic [8:0] lanes  [3][4];
+  // bank b holds word i of a register whose bank is b - 2i
+  function automatic logic [BANKS-1:0] word_bank(input logic [BANKS-1:0] first, input int i);
+    for (int b = 0; b < BANKS; b++) begin
+      word_bank[b] = first[(b - 2 * i + BANKS) % BANKS];
+    end
+  endfunction
+
+  // A producer's word is readable at T + 8 + 2i + slip (an FMA) or B + 7 + i
+  // (a load), column T + 5 + 2i + slip or B + 4 + i. Column 0 is before any
+  // read.
+  logic [PICKS-1:0] column_open [4][3];
+  logic [BANKS-1:0] bank        [4][3];
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int j = 0; j < 9; j++) begin
-        // columns before now + 4 are too soon and count as taken
-        case (sigma)
-          2'd0:    window[b][j] = (j < 2) ? 1'b1 : read_busy[j-2][b];
-          2'd1:    window[b][j] = (j < 1) ? 1'b1 : read_busy[j-1][b];
-          2'd2:    window[b][j] = read_busy[j][b];
-          default: window[b][j] = read_busy[j+1][b];
-        endcase
-      end
-    end
-    // lane m of source k is bank src + 2m
-    for (int k = 0; k < 3; k++) begin
-      for (int m = 0; m < 4; m++) begin
-        lanes[k][m] = window[3'(source[k][2:0] + 3'(2 * m))];
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        bank[i][k] = src_bank[i][k];
+        for (int c = 0; c < PICKS; c++) begin
+          logic producer;
+          producer = readable[i][k][0] ||
+                     (readable[i][k][1] && settled(found_bits[k], c - 4 - i)) ||
+                     (readable[i][k][2] && settled(found_bits[k], c - 5 - 2 * i)) ||
+                     (readable[i][k][3] && settled(found_bits[k], c - 6 - 2 * i)) ||
+                     (readable[i][k][4] && settled(found_bits[k], c - 7 - 2 * i));
+          column_open[i][k][c] = c >= 1 && (read_busy[c] & bank[i][k]) == '0 && !port_busy[c][k] &&
+                                 producer;
+        end
       end
     end
   end
 
   // ==========================================================================
-  // Producers: readiness and forwarding
+  // Windows
   // ==========================================================================
 
-  // Rotations are one-hot, so that the steps between a producer's rotation
-  // and each rotation tried here are a matter of wiring.
-  logic [3:0]        producer_rotation [3];
-  logic [3:0]        forced;
-  logic              any_forward;
-  logic [2:0]        ready_at [3][4][4];
-
-  // bit v of a source's found_at_least is distance >= 5 + v; a level below
-  // zero holds for every producer that stage 1 lets through
-  function automatic logic at_least(input logic [13:0] bits, input int level);
-    at_least = (level < 0) ? 1'b1 : bits[level];
-  endfunction
+  // start[i] is sigma one-hot, one copy for each position
+  logic [WINDOW-1:0] base [4][3];
 
   always_comb begin
-    any_forward      = 1'b0;
-    forced           = '0;
-    forward          = '0;
-    forward_distance = '0;
-    for (int k = 0; k < 3; k++) begin
-      logic signed [6:0] first;
-      logic              in_range;
-      producer_rotation[k] = found_rotation[4*k +: 4];
-      // first forwarded capture T + 5 relative to now; it is commanded like a
-      // read, so it is no sooner than now + 4
-      first    = signed'(found_first[7*k +: 7]);
-      in_range = found_at_least[14*k] && !found_at_least[14*k + 4];
-      if (found[k] && !found_load[k] && in_range &&
-          first > signed'(7'(capture_in[5*k +: 5])) && first >= 7'sd4 &&
-          (!any_forward || (forced & producer_rotation[k]) != 4'd0)) begin
-        any_forward = 1'b1;
-        forced      = producer_rotation[k];
-        forward[k]  = 1'b1;
-        forward_distance[2*k +: 2] = 2'(found_distance[7*k +: 7] - 7'd5);
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int t = 0; t < WINDOW; t++) begin
+          logic open;
+          open = 1'b0;
+          for (int s = FLOOR; s <= LATEST; s++) begin
+            int c;
+            c = s + 2 * i - 11 + t;
+            if (c >= 1 && c < PICKS) begin
+              open = open || (start[i][s] && column_open[i][k][c]);
+            end
+          end
+          base[i][k][t] = open && !forward[k] && !(at_free && t == 0);
+        end
       end
     end
-    // ready_at[k][r][i][o]: the word at position i of rotation r, read at
-    // S + 2i - 1 - o, is in its bank. A load writes word w at B + 6 + w and a
-    // pipe writes the word at its own position p at T + 2p + 7.
-    for (int k = 0; k < 3; k++) begin
-      for (int r = 0; r < 4; r++) begin
-        for (int i = 0; i < 4; i++) begin
-          for (int o = 0; o < 3; o++) begin
-            logic [13:0] bits;
-            bits = found_at_least[14*k +: 14];
-            if (found_load[k]) begin
-              ready_at[k][r][i][o] = at_least(bits, 3 + (i + r) % 4 - 2 * i + o);
+  end
+
+  // ==========================================================================
+  // Picks by position
+  // ==========================================================================
+
+  // Source j at position m and source k at position i read one bank when
+  // src_j - src_k is 2 (i - m) modulo 8.
+  logic meets [3][4][3][4];
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int k = 0; k < 3; k++) begin
+          for (int i = 0; i < 4; i++) begin
+            if (j == k) begin
+              meets[j][m][k][i] = 1'b0;
+            end else if (j > k) begin
+              meets[j][m][k][i] = same_bank[j + k - 1][(i - m + 4) % 4];
             end else begin
-              // a producer at rotation r - s is s steps behind
-              ready_at[k][r][i][o] = 1'b0;
-              for (int s = 0; s < 4; s++) begin
-                ready_at[k][r][i][o] = ready_at[k][r][i][o] |
-                                       (producer_rotation[k][(r - s + 4) % 4] &&
-                                        at_least(bits, 4 + 2 * ((i + s) % 4) - 2 * i + o));
-              end
+              meets[j][m][k][i] = same_bank[j + k - 1][(m - i + 4) % 4];
             end
           end
         end
@@ -144,176 +171,207 @@ module vpu_seq_place
     end
   end
 
-  // first capture of the position-0 word must follow the pipe's last capture
-  // on that input and the previous operation's last use of that slot
-  logic [2:0] after_capture [3];
-  logic [2:0] after_slot    [2];
+  function automatic logic [WINDOW-1:0] earliest_of(input logic [WINDOW-1:0] open);
+    for (int t = 0; t < WINDOW; t++) begin
+      earliest_of[t] = open[t] && (open & WINDOW'((1 << t) - 1)) == '0;
+    end
+  endfunction
 
+  function automatic logic [WINDOW-1:0] latest_of(input logic [WINDOW-1:0] open);
+    for (int t = 0; t < WINDOW; t++) begin
+      latest_of[t] = open[t] && (open >> (t + 1)) == '0;
+    end
+  endfunction
+
+  // offset u of position m is offset u - 2 (i - m) of position i
+  function automatic logic [WINDOW-1:0] moved(input logic [WINDOW-1:0] bits, input int m, input int i);
+    for (int t = 0; t < WINDOW; t++) begin
+      int u;
+      u = t + 2 * (i - m);
+      moved[t] = (u < WINDOW) ? bits[u] : 1'b0;
+    end
+  endfunction
+
+  // the latest but one: exactly one open offset above it
+  function automatic logic [WINDOW-1:0] next_latest_of(input logic [WINDOW-1:0] open);
+    for (int t = 0; t < WINDOW; t++) begin
+      logic [WINDOW-1:0] above;
+      above = open >> (t + 1);
+      next_latest_of[t] = open[t] && above != '0 && (above & (above - 1'b1)) == '0;
+    end
+  endfunction
+
+  // The earliest, the latest and the latest but one open offset of every
+  // window are formed, and the masks of later positions take the one that
+  // the source uses, which keeps the choice out of the chain. Source a
+  // always takes the earliest, and only source c of three takes the latest
+  // but one.
+  logic [WINDOW-1:0] first  [4][3];
+  logic [WINDOW-1:0] last   [4][3];
+  logic [WINDOW-1:0] second [4];
+  logic [WINDOW-1:0] pick   [4][3];
+  logic [3:0]        placed [3];
+  logic [3:0]        clash;
+  logic [2:0]        early;
+  logic [2:0]        late;
+  logic [2:0]        inner;
+
+  assign late  = {latest[2:1], 1'b0};
+  assign inner = {triple, 2'b00};
+  assign early = ~late & ~inner;
+
+  /* verilator lint_off ALWCOMBORDER */
   always_comb begin
-    for (int o = 0; o < 3; o++) begin
+    for (int i = 0; i < 4; i++) begin
       for (int k = 0; k < 3; k++) begin
-        after_capture[k][o] = signed'(7'(sigma_full)) - signed'(7'(o)) >
-                              signed'(7'(capture_in[5*k +: 5]));
+        logic [WINDOW-1:0] open;
+        open = base[i][k];
+        for (int m = 0; m < i; m++) begin
+          for (int j = 0; j < 3; j++) begin
+            logic masks;
+            masks = j == k || meets[j][m][k][i];
+            open  = open & ~(moved(first[m][j], m, i) & {WINDOW{masks && early[j]}}) &
+                           ~(moved(last[m][j], m, i) & {WINDOW{masks && late[j]}});
+            if (j == 2) begin
+              open = open & ~(moved(second[m], m, i) & {WINDOW{masks && inner[j]}});
+            end
+          end
+        end
+        first[i][k] = earliest_of(open);
+        last[i][k]  = latest_of(open);
+        if (k == 2) begin
+          second[i]    = next_latest_of(open);
+          pick[i][k]   = inner[k] ? second[i] : late[k] ? last[i][k] : first[i][k];
+          placed[k][i] = forward[k] || (inner[k] ? (open & (open - 1'b1)) != '0 : open != '0);
+        end else begin
+          pick[i][k]   = late[k] ? last[i][k] : first[i][k];
+          placed[k][i] = forward[k] || open != '0;
+        end
       end
-      for (int s = 0; s < 2; s++) begin
-        after_slot[s][o] = signed'(7'(sigma_full)) - signed'(7'(o)) >
-                           signed'(7'(slot_use_in[5*s +: 5]));
-      end
+      // two picks of one bank may still land on one edge
+      clash[i] = (((pick[i][0] & pick[i][1]) != '0 && pair[0]) ||
+                  ((pick[i][0] & pick[i][2]) != '0 && pair[1]) ||
+                  ((pick[i][1] & pick[i][2]) != '0 && pair[2]));
     end
   end
+  /* verilator lint_on ALWCOMBORDER */
 
-  // forwarded elements land at fixed edges: both slots must be free by then
-  logic [1:0] forward_slots_ok;
+  // ==========================================================================
+  // Writes and forwarded captures
+  // ==========================================================================
+
+  // word i takes the first of views 2i to 2i + 2, column sigma + 3 + 2i
+  // and on, with its bank free
+  logic [8:0]       write_view [BANKS];
+  logic [BANKS-1:0] target     [4];
+  logic [3:0]       write_fits;
 
   always_comb begin
-    for (int parity = 0; parity < 2; parity++) begin
-      forward_slots_ok[parity] = 1'b1;
-      for (int k = 0; k < 3; k++) begin
-        logic signed [6:0] first;
-        first = signed'(found_first[7*k +: 7]);
-        if (forward[k] && (first <= signed'(7'(slot_use_in[5*parity +: 5])) ||
-                           first + 7'sd2 <= signed'(7'(slot_use_in[5*(1-parity) +: 5])))) begin
-          forward_slots_ok[parity] = 1'b0;
+    for (int u = 0; u <= 8; u++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        write_view[b][u] = 1'b0;
+        for (int s = FLOOR; s <= LATEST; s++) begin
+          write_view[b][u] = write_view[b][u] | (start[4][s] && write_busy[s + 3 + u][b]);
         end
       end
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] free;
+      target[i] = word_bank(dest_bank, i);
+      for (int d = 0; d <= SEQ_SLIP; d++) begin
+        free[d] = 1'b1;
+        for (int b = 0; b < BANKS; b++) begin
+          free[d] = free[d] && !(target[i][b] && write_view[b][2 * i + d]);
+        end
+      end
+      write_fits[i] = free != 3'd0;
+      slip[i]       = free[0] ? 2'd0 : free[1] ? 2'd1 : 2'd2;
+    end
+  end
+
+  // element j of a forwarding producer lands at column T + 1 + j
+  logic [PICKS:0] forward_span [3];
+  logic [2:0]     forward_fits;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      for (int c = 0; c <= PICKS; c++) begin
+        forward_span[k][c] = forward[k] && !settled(found_bits[k], c - 9) && settled(found_bits[k], c - 1);
+      end
+      forward_fits[k] = 1'b1;
+      for (int c = 0; c <= PICKS; c++) begin
+        forward_fits[k] = forward_fits[k] && !(forward_span[k][c] && port_busy[c][k]);
+      end
+    end
+  end
+
   // ==========================================================================
-  // Write window along the destination's banks
+  // Result and reservations
   // ==========================================================================
 
-  logic [3:0] write_window [BANKS];
-  logic [3:0] write_lanes  [4];
+  assign ok = placed[0] == 4'hF && placed[1] == 4'hF && placed[2] == 4'hF && clash == 4'd0 &&
+              write_fits == 4'hF && forward_fits == 3'b111;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        offset[i][k] = '0;
+        for (int t = 0; t < WINDOW; t++) begin
+          if (pick[i][k][t]) begin
+            offset[i][k] = offset[i][k] | 3'(t);
+          end
+        end
+      end
+    end
+  end
+
+  // The reservations of the reads are gathered relative to S and placed at
+  // their columns in the next cycle, when they join the tables. The writes
+  // and the forwarded captures are known early and placed now.
+  logic [8:0] write_rel [BANKS];
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int i = 0; i < 4; i++) begin
-        case (sigma)
-          2'd0:    write_window[b][i] = write_busy[4 + 2*i][b];
-          2'd1:    write_window[b][i] = write_busy[5 + 2*i][b];
-          2'd2:    write_window[b][i] = write_busy[6 + 2*i][b];
-          default: write_window[b][i] = write_busy[7 + 2*i][b];
-        endcase
-      end
-    end
-    for (int m = 0; m < 4; m++) begin
-      write_lanes[m] = write_window[3'(dest_bank + 3'(2 * m))];
-    end
-  end
-
-  // ==========================================================================
-  // Placement at every rotation
-  // ==========================================================================
-
-  logic [3:0]  fits;
-  logic [11:0] early_at [4];
-  logic [2:0]  same;
-
-  assign same[0] = source[0][2:0] == source[1][2:0];
-  assign same[1] = source[0][2:0] == source[2][2:0];
-  assign same[2] = source[1][2:0] == source[2][2:0];
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      fits[r]     = (!any_forward || forced[r]) && forward_slots_ok[r % 2];
-      early_at[r] = '0;
-      for (int i = 0; i < 4; i++) begin
-        logic [1:0] m;
-        logic [1:0] pick [3];
-        m    = 2'(i + r);
-        pick = '{default: 2'd3};
-        // a triple reads source k at offset k, any other operation early then late
-        for (int k = 0; k < 3; k++) begin
-          logic [2:0] free;
-          for (int o = 0; o < 3; o++) begin
-            free[o] = !lanes[k][m][2*i + 2 - o] && ready_at[k][r][i][o] &&
-                      (i != 0 || (after_capture[k][o] && after_slot[(i + r) % 2][o]));
-          end
-          // two sources in one bank must not take the same edge
-          if (k >= 1 && same[k-1] && !forward[0] && pick[0] != 2'd3) begin
-            free[pick[0]] = 1'b0;
-          end
-          if (k == 2 && same[2] && !forward[1] && pick[1] != 2'd3) begin
-            free[pick[1]] = 1'b0;
-          end
-          if (forward[k]) begin
-            pick[k] = 2'd0;
-          end else if (triple) begin
-            pick[k] = free[k] ? 2'(k) : 2'd3;
-          end else if (free[1]) begin
-            pick[k] = 2'd1;
-          end else if (free[0]) begin
-            pick[k] = 2'd0;
-          end else begin
-            pick[k] = 2'd3;
-          end
-          if (!forward[k] && pick[k] == 2'd3) begin
-            fits[r] = 1'b0;
-          end
-          early_at[r][4*k+i] = !forward[k] && pick[k] != 2'd0 && pick[k] != 2'd3;
-        end
-        if (write_lanes[m][i]) begin
-          fits[r] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // lowest rotation that fits
-  always_comb begin
-    ok       = 1'b0;
-    rotation = '0;
-    for (int r = 3; r >= 0; r--) begin
-      if (fits[r]) begin
-        ok       = 1'b1;
-        rotation = 2'(r);
-      end
-    end
-    early = early_at[rotation];
-  end
-
-  // ==========================================================================
-  // Reservations of the chosen placement
-  // ==========================================================================
-
-  always_comb begin
-    logic [8:0] mask [BANKS];
-    for (int b = 0; b < BANKS; b++) begin
-      mask[b] = '0;
+      read_rel[b]  = '0;
+      write_rel[b] = '0;
     end
     for (int k = 0; k < 3; k++) begin
-      for (int i = 0; i < 4; i++) begin
-        logic [1:0] word;
-        logic [2:0] bank;
-        logic [1:0] offset;
-        word   = 2'(i) + rotation;
-        bank   = source[k][2:0] + {word, 1'b0};
-        offset = triple ? 2'(k) : {1'b0, early[4*k+i]};
-        if (!forward[k]) begin
-          mask[bank][2*i + 2 - int'(offset)] = 1'b1;
+      port_rel[k] = '0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int t = 0; t < WINDOW; t++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            read_rel[b][2 * i + t] = read_rel[b][2 * i + t] | (pick[i][k][t] && bank[i][k][b]);
+          end
+          port_rel[k][2 * i + t] = port_rel[k][2 * i + t] | pick[i][k][t];
         end
       end
-    end
-    read_set = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int j = 0; j < 9; j++) begin
-        case (sigma)
-          2'd0:    if (j >= 2) read_set[j-2][b] = ok && mask[b][j];
-          2'd1:    if (j >= 1) read_set[j-1][b] = ok && mask[b][j];
-          2'd2:    read_set[j][b] = ok && mask[b][j];
-          default: read_set[j+1][b] = ok && mask[b][j];
-        endcase
+      for (int d = 0; d <= SEQ_SLIP; d++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          write_rel[b][2 * i + d] = write_rel[b][2 * i + d] | (slip[i] == 2'(d) && target[i][b]);
+        end
       end
     end
   end
 
   always_comb begin
+    port_set  = '0;
     write_set = '0;
-    for (int i = 0; i < 4; i++) begin
-      logic [2:0] bank;
-      bank = dest_bank + {2'(i) + rotation, 1'b0};
-      write_set[4 + 2*i + int'(sigma)][bank] = ok;
+    for (int c = 0; c <= PICKS; c++) begin
+      for (int k = 0; k < 3; k++) begin
+        port_set[c][k] = forward_span[k][c];
+      end
+    end
+    for (int s = FLOOR; s <= LATEST; s++) begin
+      for (int u = 0; u <= 8; u++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          write_set[s + 3 + u][b] = write_set[s + 3 + u][b] | (start[4][s] && write_rel[b][u]);
+        end
+      end
     end
   end
 

@@ -1,44 +1,55 @@
 // ----------------------------------------------------------------------------
-// vpu_seq_store.sv  Store contexts, store reads and store word timing
+// vpu_seq_store.sv  Store placement, store contexts and store word timing
 // ----------------------------------------------------------------------------
 
 module vpu_seq_store
   import vpu_pkg::*;
 #(
-  parameter int DEPTH  = 4,
-  parameter int WINDOW = 4
+  parameter int EDGES   = SEQ_READ_EDGES,
+  parameter int TIME_LO = -12,
+  parameter int TIME_HI = 28
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        flush,
 
-  // stage-2 store
+  // stage-2 store, times relative to now; start is -64 before a first try
   input  logic                        request,
   input  logic [REG_W-1:0]            request_src,
+  input  logic [BANKS-1:0]            request_bank [4],
   input  logic [2:0]                  request_offset,
   input  logic [COUNT_W-1:0]          request_count,
-  input  logic [5:0]                  request_ready,
-  input  logic                        request_from_load,
-  input  logic [1:0]                  request_rotation,
   input  logic [2:0]                  request_lines,
   input  logic [1:0]                  request_strobes,
   input  logic [2:0]                  request_words,
+  input  logic signed [6:0]           request_start,
+  input  logic                        request_found,
+  input  logic                        request_load,
+  input  logic signed [6:0]           request_time,
+  input  logic [TIME_HI:TIME_LO]      request_bits,
+  input  logic [1:0]                  request_slip [4],
+
+  // how word w becomes readable, one-hot: no producer or no such word, a
+  // load, an FMA with write delay 0, 1 or 2
+  input  logic [4:0]                  request_ready [4],
   input  logic [7:0]                  rows_free,
   input  logic [4:0]                  strobes_free,
 
-  // read table columns now + 4 on
-  input  logic [WINDOW-1:0][BANKS-1:0] read_busy,
+  // tables, column c is edge now + 3 + c; ports of the store buffer
+  input  logic [EDGES-1:0][BANKS-1:0] read_busy,
+  input  logic [EDGES-1:0]            port_busy,
 
   output logic                        commit,
-  output logic [WINDOW-1:0][BANKS-1:0] read_set,
-  output logic [WINDOW-1:0][BANKS-1:0] read_proposal,
+  output logic signed [6:0]           next_start,
+  output logic [EDGES-1:0][BANKS-1:0] read_set,
+  output logic [EDGES-1:0]            port_set,
 
-  // waiting stores, for the hazard check
-  output logic [DEPTH-1:0]            context_valid,
-  output logic [DEPTH-1:0][REG_W-1:0] context_src,
+  // stores placed and not yet through the station, for the hazard check
+  output logic [SEQ_STORES-1:0]       context_valid,
+  output logic [REG_W-1:0]            context_src [SEQ_STORES],
   output logic                        active,
 
-  // bank read captured at now + 3
+  // bank reads of edge now + 3
   output logic                        read_valid,
   output logic [2:0]                  read_bank,
   output logic [ROW_W-1:0]            read_row,
@@ -46,7 +57,7 @@ module vpu_seq_store
   // command fields for lane cycle now + 2
   output obuf_cmd_t                   obuf,
   output logic                        st_en,
-  output logic                        st_slot,
+  output logic [2:0]                  st_word_index,
 
   // store path
   output logic                        st_reserve,
@@ -57,266 +68,461 @@ module vpu_seq_store
   output logic                        st_word_last
 );
 
-  localparam int FLIGHT = 6 + WINDOW;
+  // A store started at T selects word w into the lane store station in lane
+  // cycle T + w, and its read lies between the latest of now + 4, the last
+  // selection of that word of the same set, the producer's first readable
+  // edge and T + w - 8, and T + w - 1. The store path sees the word two
+  // cycles after the station.
+
+  function automatic logic [EDGES-1:0] span(input logic signed [7:0] first, input logic signed [7:0] final_column);
+    for (int c = 0; c < EDGES; c++) begin
+      span[c] = signed'(8'(c)) >= first && signed'(8'(c)) <= final_column;
+    end
+  endfunction
 
   // ==========================================================================
-  // Contexts, in order
+  // Contexts
   // ==========================================================================
 
-  logic [REG_W-1:0]   src_q      [DEPTH];
-  logic [2:0]         offset_q   [DEPTH];
-  logic [COUNT_W-1:0] count_q    [DEPTH];
-  logic [2:0]         words_q    [DEPTH];
-  logic [1:0]         next_q     [DEPTH];
-  logic [5:0]         ready_q    [DEPTH];
-  logic               load_q     [DEPTH];
-  logic [1:0]         rotation_q [DEPTH];
-  logic               extra_q    [DEPTH];
-  logic [2:0]         bank_q     [DEPTH];
-  logic               final_q    [DEPTH];
-  logic [DEPTH-1:0]   valid_q;
-  logic [1:0]         head_q;
-  logic [2:0]         used_q;
-  logic [4:0]         last_q;
+  logic [SEQ_STORES-1:0] valid_q;
+  logic [REG_W-1:0]      src_q    [SEQ_STORES];
+  logic [2:0]            offset_q [SEQ_STORES];
+  logic [COUNT_W-1:0]    count_q  [SEQ_STORES];
+  logic [2:0]            words_q  [SEQ_STORES];
+  logic [2:0]            lines_q  [SEQ_STORES];
+  logic [1:0]            strobes_q [SEQ_STORES];
+  logic                  set_q    [SEQ_STORES];
+  logic signed [6:0]     start_q  [SEQ_STORES];
+  logic signed [6:0]     edge_q   [SEQ_STORES][4];
+  logic [SEQ_STORES-1:0] retire;
+  logic                  full;
 
-  // ==========================================================================
-  // Store reader
-  // ==========================================================================
-
-  // A word scheduled in flight slot d has st_word_valid at now + d: the read
-  // command is generated at d = 6, the buffer capture at 5 and st_en at 4.
-  logic [FLIGHT-1:0]  flight_valid_q;
-  logic [2:0]         flight_bank_q   [FLIGHT];
-  logic [ROW_W-1:0]   flight_row_q    [FLIGHT];
-  logic [1:0]         flight_word_q   [FLIGHT];
-  logic               flight_last_q   [FLIGHT];
-  logic [2:0]         flight_offset_q [FLIGHT];
-  logic [COUNT_W-1:0] flight_count_q  [FLIGHT];
-
-  logic               fresh;
-  logic [4:0]         cand_group;
-  logic [2:0]         cand_offset;
-  logic [COUNT_W-1:0] cand_count;
-  logic [1:0]         cand_word;
-  logic [2:0]         cand_bank;
-  logic               cand_load;
-  logic [1:0]         cand_rotation;
-  logic               cand_extra;
-  logic               request_extra;
-  logic               reserve;
-  logic [1:0]         column;
-  logic               finished;
-
-  // st_offset and st_count also carry the word of this cycle, so a store
-  // reserves only in a cycle without one
-  assign commit = request && (used_q < 3'(DEPTH)) && !flight_valid_q[0] &&
-                  ({5'd0, request_lines} <= rows_free) &&
-                  ({3'd0, request_strobes} <= strobes_free);
-
-  // with no store waiting, the stage-2 store is read in the cycle it commits
-  logic empty_q;
-
+  // a store counts until T + words
   always_comb begin
-    fresh         = empty_q && commit;
-    cand_group    = empty_q ? request_src[7:3]      : src_q[head_q][7:3];
-    cand_offset   = empty_q ? request_offset        : offset_q[head_q];
-    cand_count    = empty_q ? request_count         : count_q[head_q];
-    cand_word     = empty_q ? 2'd0                  : next_q[head_q];
-    cand_load     = empty_q ? request_from_load     : load_q[head_q];
-    cand_rotation = empty_q ? request_rotation      : rotation_q[head_q];
-    cand_extra    = empty_q ? request_extra         : extra_q[head_q];
-    cand_bank     = empty_q ? request_src[2:0]      : bank_q[head_q];
-    finished      = empty_q ? request_words == 3'd1 : final_q[head_q];
+    int count;
+    count = 0;
+    for (int t = 0; t < SEQ_STORES; t++) begin
+      retire[t] = valid_q[t] && start_q[t] + 7'(words_q[t]) == 7'sd1;
+      count     = count + int'(valid_q[t]);
+    end
+    full = count >= SEQ_STORES;
   end
 
-  // the last word leaves elements for one more line
-  assign request_extra = request_lines > request_words;
+  // ==========================================================================
+  // Placement
+  // ==========================================================================
 
-  // Readiness of the word after cand_word, relative to the next cycle. A pipe
-  // writes its words two cycles apart in its own rotation. A load's next word,
-  // and a pipe's word at its first position after one at its last, are ready
-  // by the time this word is read, so they count as ready at once.
-  function automatic logic [5:0] following(input logic [5:0] ready, input logic [1:0] word,
-                                           input logic from_load, input logic [1:0] rotation);
-    if (from_load || word == rotation - 2'd1) begin
-      following = 6'd0;
-    end else begin
-      following = ready + 6'd1;
-    end
-  endfunction
-
-  // First free column at or after max(now + 4, ready, last read + 1), one
-  // hot. The head context and the stage-2 store are searched side by side,
-  // and empty_q picks one only at the end.
-  function automatic logic [WINDOW-1:0] search(input logic [WINDOW-1:0][BANKS-1:0] booked,
-                                               input logic [2:0] bank, input logic [5:0] ready,
-                                               input logic [4:0] last);
-    logic [WINDOW-1:0] open;
-    for (int c = 0; c < WINDOW; c++) begin
-      open[c] = 6'(4 + c) >= ready && 6'(4 + c) > 6'(last) && !booked[c][bank];
-    end
-    search = open & ~(open - WINDOW'(1));
-  endfunction
-
-  logic [WINDOW-1:0] head_first;
-  logic [WINDOW-1:0] request_first;
-  logic [WINDOW-1:0] first;
-  logic              proposed;
+  logic signed [6:0] free_q;
+  logic signed [6:0] last_q [2][4];
+  logic              set_next_q;
+  // A store starts no sooner than every word is readable before the station
+  // takes it: the producer's readable edge of word w plus 1 - w, which is
+  // T + 9 + w + slip for an FMA and B + 8 for a load.
+  logic signed [7:0] ready_start;
 
   always_comb begin
-    head_first    = search(read_busy, bank_q[head_q], ready_q[head_q], last_q);
-    request_first = search(read_busy, request_src[2:0], request_ready, last_q);
-    first         = empty_q ? request_first                : head_first;
-    proposed      = empty_q ? request && request_first != '0 : head_first != '0;
-    reserve       = empty_q ? commit && request_first != '0  : head_first != '0;
-    column        = '0;
-    for (int c = 0; c < WINDOW; c++) begin
-      column = column | (first[c] ? 2'(c) : 2'd0);
+    logic [2:0] latest_word;
+    latest_word = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (3'(w) < request_words && 3'(w) + 3'(request_slip[w]) > latest_word) begin
+        latest_word = 3'(w) + 3'(request_slip[w]);
+      end
     end
-    // Stage 2 holds no FMA when the stage-2 store is the candidate, so the
-    // placement may see the proposal before the commit is known.
-    for (int c = 0; c < WINDOW; c++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        read_proposal[c][b] = proposed && first[c] && cand_bank == 3'(b);
-        read_set[c][b]      = reserve && first[c] && cand_bank == 3'(b);
+    if (!request_found) begin
+      ready_start = -8'sd64;
+    end else if (request_load) begin
+      ready_start = 8'(request_time) + 8'sd8;
+    end else begin
+      ready_start = 8'(request_time) + 8'sd9 + signed'(8'(latest_word));
+    end
+  end
+
+  logic signed [7:0] start;
+
+  always_comb begin
+    start = 8'(request_start);
+    if (8'(free_q) > start) begin
+      start = 8'(free_q);
+    end
+    if (start < 8'sd5) begin
+      start = 8'sd5;
+    end
+    if (ready_start > start) begin
+      start = ready_start;
+    end
+  end
+
+  // The start also as a thermometer, bit y set when T >= y, taken straight
+  // from the registers so that the windows need no adder.
+  logic [SEQ_STORE_REACH:6] start_bits;
+
+  always_comb begin
+    for (int y = 6; y <= SEQ_STORE_REACH; y++) begin
+      logic late;
+      late = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        late = late || (request_ready[w][1] && !settled(y - 9)) ||
+               (request_ready[w][2] && !settled(y - 10 - w)) ||
+               (request_ready[w][3] && !settled(y - 11 - w)) ||
+               (request_ready[w][4] && !settled(y - 12 - w));
+      end
+      start_bits[y] = request_start >= 7'(y) || free_q >= 7'(y) || late;
+    end
+  end
+
+  // request_bits holds the producer's time as a thermometer, bit x set when
+  // the time is x or sooner
+  function automatic logic settled(input int x);
+    if (x < TIME_LO) begin
+      settled = 1'b0;
+    end else if (x > TIME_HI) begin
+      settled = 1'b1;
+    end else begin
+      settled = request_bits[x];
+    end
+  endfunction
+
+  function automatic logic reached(input int y);
+    if (y <= 5) begin
+      reached = 1'b1;
+    end else if (y > SEQ_STORE_REACH) begin
+      reached = 1'b0;
+    end else begin
+      reached = start_bits[y];
+    end
+  endfunction
+
+  // Words are placed one after another, each at the earliest open column of
+  // its window, which spans SEQ_WINDOW columns at most.
+  logic [EDGES-1:0] pick [4];
+  logic [3:0]       placed;
+  logic [EDGES-1:0] base [4];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      for (int c = 0; c < EDGES; c++) begin
+        logic ready;
+        ready = request_ready[w][0] || (request_ready[w][1] && settled(c - 4 - w)) ||
+                (request_ready[w][2] && settled(c - 5 - 2 * w)) ||
+                (request_ready[w][3] && settled(c - 6 - 2 * w)) ||
+                (request_ready[w][4] && settled(c - 7 - 2 * w));
+        base[w][c] = c >= 1 && reached(c - w + 4) && !reached(c - w + SEQ_WINDOW + 4) &&
+                     last_q[set_next_q][w] <= 7'(c + 3) && ready && !port_busy[c] &&
+                     (read_busy[c] & request_bank[w]) == '0 && 3'(w) < request_words;
+      end
+    end
+  end
+
+  /* verilator lint_off ALWCOMBORDER */
+  always_comb begin
+    logic [EDGES-1:0] used;
+    used = '0;
+    for (int w = 0; w < 4; w++) begin
+      logic [EDGES-1:0] open;
+      open = base[w] & ~used;
+      for (int c = 0; c < EDGES; c++) begin
+        logic sooner;
+        sooner = 1'b0;
+        for (int d = 1; d < SEQ_WINDOW && d <= c; d++) begin
+          sooner = sooner || open[c-d];
+        end
+        pick[w][c] = open[c] && !sooner;
+      end
+      placed[w] = open != '0 || 3'(w) >= request_words;
+      used      = used | pick[w];
+    end
+  end
+  /* verilator lint_on ALWCOMBORDER */
+
+  // The store path's rows and strobe entries count every placed store, also
+  // before its reservation, which goes with its first word.
+  logic [4:0] pending_lines_q;
+  logic [3:0] pending_strobes_q;
+  logic       room;
+
+  assign room = 8'(request_lines) + 8'(pending_lines_q) <= rows_free &&
+                5'(request_strobes) + 5'(pending_strobes_q) <= strobes_free;
+
+  assign commit     = request && !full && placed == 4'hF && room;
+  assign next_start = (request && !full && placed != 4'hF) ? 7'(start + 8'sd1) :
+                      (request_start == -7'sd64) ? request_start : request_start - 7'sd1;
+
+  always_comb begin
+    read_set = '0;
+    port_set = '0;
+    for (int w = 0; w < 4; w++) begin
+      for (int c = 0; c < EDGES; c++) begin
+        read_set[c] = read_set[c] | (request_bank[w] & {BANKS{pick[w][c]}});
+        port_set[c]          = port_set[c] | pick[w][c];
+      end
+    end
+  end
+
+  // pick column c, edge now + 3 + c; the context counts it down and commands
+  // the read when it reaches 1
+  logic signed [6:0] edge_next [4];
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      edge_next[w] = '0;
+      for (int c = 0; c < EDGES; c++) begin
+        edge_next[w] = edge_next[w] | (7'(c) & {7{pick[w][c]}});
       end
     end
   end
 
   // ==========================================================================
-  // Context state
+  // State
   // ==========================================================================
 
-  logic [1:0] tail;
-  logic       pop;
-  logic       push;
+  logic [$clog2(SEQ_STORES)-1:0] target;
 
-  assign tail = head_q + used_q[1:0];
-  assign pop  = reserve && !fresh && finished;
-  assign push = commit && !(fresh && reserve && finished);
+  always_comb begin
+    target = '0;
+    for (int t = SEQ_STORES - 1; t >= 0; t--) begin
+      if (!valid_q[t]) begin
+        target = t[$clog2(SEQ_STORES)-1:0];
+      end
+    end
+  end
 
+  // Times saturate where any lower value decides the same: a store starts at
+  // now + 5 at the earliest and reads from now + 4.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      valid_q <= '0;
-      head_q  <= '0;
-      used_q  <= '0;
-      empty_q <= 1'b1;
-      last_q  <= '0;
+      valid_q    <= '0;
+      free_q     <= '0;
+      set_next_q <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          last_q[s][w] <= '0;
+        end
+      end
     end else begin
-      if (pop) begin
-        valid_q[head_q] <= 1'b0;
-        head_q <= head_q + 2'd1;
+      for (int t = 0; t < SEQ_STORES; t++) begin
+        if (retire[t]) begin
+          valid_q[t] <= 1'b0;
+        end
       end
-      if (push) begin
-        valid_q[tail] <= 1'b1;
+      if (free_q != 7'sd0) begin
+        free_q <= free_q - 7'sd1;
       end
-      used_q  <= used_q + 3'(push) - 3'(pop);
-      empty_q <= empty_q ? !push : (used_q == 3'd1 && pop && !push);
-      // The store path writes an extra line from its merge register in the
-      // cycle after the last word, so the next word keeps out of that cycle.
-      if (reserve) begin
-        last_q <= 5'd3 + 5'(column) + 5'(finished && cand_extra);
-      end else if (last_q != 5'd0) begin
-        last_q <= last_q - 5'd1;
+      for (int s = 0; s < 2; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (last_q[s][w] != 7'sd0) begin
+            last_q[s][w] <= last_q[s][w] - 7'sd1;
+          end
+        end
+      end
+      if (commit) begin
+        valid_q[target] <= 1'b1;
+        set_next_q      <= !set_next_q;
+        // a store that leaves an extra line writes it in the cycle after its
+        // last word, so the station takes no word in that cycle
+        free_q <= 7'(start) + 7'(request_words) - 7'sd1 + 7'(request_lines > request_words);
+        for (int w = 0; w < 4; w++) begin
+          if (3'(w) < request_words) begin
+            last_q[set_next_q][w] <= 7'(start) + 7'(w - 1);
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int t = 0; t < DEPTH; t++) begin
-        src_q[t]      <= '0;
-        offset_q[t]   <= '0;
-        count_q[t]    <= '0;
-        words_q[t]    <= '0;
-        next_q[t]     <= '0;
-        ready_q[t]    <= '0;
-        load_q[t]     <= 1'b0;
-        rotation_q[t] <= '0;
-        extra_q[t]    <= 1'b0;
-        bank_q[t]     <= '0;
-        final_q[t]    <= 1'b0;
-      end
-    end else begin
-      for (int t = 0; t < DEPTH; t++) begin
-        if (ready_q[t] != 6'd0) begin
-          ready_q[t] <= ready_q[t] - 6'd1;
+      for (int t = 0; t < SEQ_STORES; t++) begin
+        src_q[t]     <= '0;
+        offset_q[t]  <= '0;
+        count_q[t]   <= '0;
+        words_q[t]   <= '0;
+        lines_q[t]   <= '0;
+        strobes_q[t] <= '0;
+        set_q[t]     <= 1'b0;
+        start_q[t]   <= '0;
+        for (int w = 0; w < 4; w++) begin
+          edge_q[t][w] <= '0;
         end
       end
-      // The readiness, bank and last-word flag of each store's next word are
-      // kept in registers, so that the reservation starts from them.
-      if (reserve && !fresh) begin
-        next_q[head_q]  <= next_q[head_q] + 2'd1;
-        ready_q[head_q] <= following(ready_q[head_q], cand_word, cand_load, cand_rotation);
-        bank_q[head_q]  <= bank_q[head_q] + 3'd2;
-        final_q[head_q] <= 3'(next_q[head_q]) + 3'd2 == words_q[head_q];
-      end
-      // the slot at the tail is free, so it is written on every commit
-      if (commit) begin
-        src_q[tail]      <= request_src;
-        offset_q[tail]   <= request_offset;
-        count_q[tail]    <= request_count;
-        words_q[tail]    <= request_words;
-        load_q[tail]     <= request_from_load;
-        rotation_q[tail] <= request_rotation;
-        extra_q[tail]    <= request_extra;
-        if (fresh && reserve) begin
-          next_q[tail]  <= 2'd1;
-          ready_q[tail] <= following(request_ready, 2'd0, request_from_load, request_rotation);
-          bank_q[tail]  <= request_src[2:0] + 3'd2;
-          final_q[tail] <= request_words == 3'd2;
+    end else begin
+      // a free context takes the stage-2 store in every cycle, so that the
+      // commit only sets its valid bit
+      for (int t = 0; t < SEQ_STORES; t++) begin
+        if (!valid_q[t]) begin
+          src_q[t]     <= request_src;
+          offset_q[t]  <= request_offset;
+          count_q[t]   <= request_count;
+          words_q[t]   <= request_words;
+          lines_q[t]   <= request_lines;
+          strobes_q[t] <= request_strobes;
+          set_q[t]     <= set_next_q;
+          start_q[t]   <= 7'(start) - 7'sd1;
+          for (int w = 0; w < 4; w++) begin
+            edge_q[t][w] <= edge_next[w];
+          end
         end else begin
-          next_q[tail]  <= 2'd0;
-          ready_q[tail] <= (request_ready != 6'd0) ? request_ready - 6'd1 : 6'd0;
-          bank_q[tail]  <= request_src[2:0];
-          final_q[tail] <= request_words == 3'd1;
+          start_q[t] <= start_q[t] - 7'sd1;
+          for (int w = 0; w < 4; w++) begin
+            edge_q[t][w] <= edge_q[t][w] - 7'sd1;
+          end
         end
       end
     end
   end
 
   // ==========================================================================
-  // Words in flight
+  // Command generation
   // ==========================================================================
+
+  logic [2:0]         capture_word;
+  logic               st_first;
+  logic               st_last;
+  logic [2:0]         st_store_offset;
+  logic [COUNT_W-1:0] st_store_count;
+  logic [2:0]         st_store_lines;
+  logic [1:0]         st_store_strobes;
+
+  always_comb begin
+    read_valid       = 1'b0;
+    read_bank        = '0;
+    read_row         = '0;
+    capture_word     = '0;
+    st_en            = 1'b0;
+    st_word_index    = '0;
+    st_first         = 1'b0;
+    st_last          = 1'b0;
+    st_store_offset  = '0;
+    st_store_count   = '0;
+    st_store_lines   = '0;
+    st_store_strobes = '0;
+    for (int t = 0; t < SEQ_STORES; t++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (valid_q[t] && 3'(w) < words_q[t]) begin
+          if (edge_q[t][w] == 7'sd1) begin
+            read_valid   = 1'b1;
+            read_bank    = src_q[t][2:0] + 3'(2 * w);
+            read_row     = {src_q[t][7:3], 2'(w)};
+            capture_word = {set_q[t], 2'(w)};
+          end
+          if (start_q[t] + 7'(w) == 7'sd2) begin
+            st_en            = 1'b1;
+            st_word_index    = {set_q[t], 2'(w)};
+            st_first         = w == 0;
+            st_last          = 3'(w + 1) == words_q[t];
+            st_store_offset  = offset_q[t];
+            st_store_count   = clamp_count(count_q[t]);
+            st_store_lines   = lines_q[t];
+            st_store_strobes = strobes_q[t];
+          end
+        end
+      end
+    end
+  end
+
+  // bank data is on the bank output one cycle after the read command
+  logic       capture_valid_q;
+  logic [2:0] capture_bank_q;
+  logic [2:0] capture_word_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      capture_valid_q <= 1'b0;
+      capture_bank_q  <= '0;
+      capture_word_q  <= '0;
+    end else begin
+      capture_valid_q <= read_valid;
+      capture_bank_q  <= read_bank;
+      capture_word_q  <= capture_word;
+    end
+  end
+
+  always_comb begin
+    obuf = '0;
+    if (capture_valid_q) begin
+      obuf.en   = 1'b1;
+      obuf.src  = {1'b0, capture_bank_q};
+      obuf.word = capture_word_q;
+    end
+  end
+
+  // ==========================================================================
+  // Words on their way to the store path
+  // ==========================================================================
+
+  // Stage 3 holds a word in the lane cycle of its station capture, stage 0
+  // two cycles later, when the strip store slot station holds it.
+  logic [3:0]         flight_valid_q;
+  logic [1:0]         flight_word_q    [4];
+  logic               flight_first_q   [4];
+  logic               flight_last_q    [4];
+  logic [2:0]         flight_offset_q  [4];
+  logic [COUNT_W-1:0] flight_count_q   [4];
+  logic [2:0]         flight_lines_q   [4];
+  logic [1:0]         flight_strobes_q [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       flight_valid_q <= '0;
     end else begin
-      flight_valid_q <= {1'b0, flight_valid_q[FLIGHT-1:1]};
-      if (reserve) begin
-        flight_valid_q[6 + column] <= 1'b1;
-      end
+      flight_valid_q <= {st_en, flight_valid_q[3:1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int d = 0; d < FLIGHT; d++) begin
-        flight_bank_q[d]   <= '0;
-        flight_row_q[d]    <= '0;
-        flight_word_q[d]   <= '0;
-        flight_last_q[d]   <= 1'b0;
-        flight_offset_q[d] <= '0;
-        flight_count_q[d]  <= '0;
+      for (int d = 0; d < 4; d++) begin
+        flight_word_q[d]    <= '0;
+        flight_first_q[d]   <= 1'b0;
+        flight_last_q[d]    <= 1'b0;
+        flight_offset_q[d]  <= '0;
+        flight_count_q[d]   <= '0;
+        flight_lines_q[d]   <= '0;
+        flight_strobes_q[d] <= '0;
       end
     end else begin
-      for (int d = 0; d < FLIGHT - 1; d++) begin
-        flight_bank_q[d]   <= flight_bank_q[d+1];
-        flight_row_q[d]    <= flight_row_q[d+1];
-        flight_word_q[d]   <= flight_word_q[d+1];
-        flight_last_q[d]   <= flight_last_q[d+1];
-        flight_offset_q[d] <= flight_offset_q[d+1];
-        flight_count_q[d]  <= flight_count_q[d+1];
+      for (int d = 0; d < 3; d++) begin
+        flight_word_q[d]    <= flight_word_q[d+1];
+        flight_first_q[d]   <= flight_first_q[d+1];
+        flight_last_q[d]    <= flight_last_q[d+1];
+        flight_offset_q[d]  <= flight_offset_q[d+1];
+        flight_count_q[d]   <= flight_count_q[d+1];
+        flight_lines_q[d]   <= flight_lines_q[d+1];
+        flight_strobes_q[d] <= flight_strobes_q[d+1];
       end
-      if (reserve) begin
-        flight_bank_q[6 + column]   <= cand_bank;
-        flight_row_q[6 + column]    <= {cand_group, cand_word};
-        flight_word_q[6 + column]   <= cand_word;
-        flight_last_q[6 + column]   <= finished;
-        flight_offset_q[6 + column] <= cand_offset;
-        flight_count_q[6 + column]  <= cand_count;
-      end
+      flight_word_q[3]    <= st_word_index[1:0];
+      flight_first_q[3]   <= st_first;
+      flight_last_q[3]    <= st_last;
+      flight_offset_q[3]  <= st_store_offset;
+      flight_count_q[3]   <= st_store_count;
+      flight_lines_q[3]   <= st_store_lines;
+      flight_strobes_q[3] <= st_store_strobes;
+    end
+  end
+
+  assign st_word_valid = flight_valid_q[0];
+  assign st_word       = flight_word_q[0];
+  assign st_word_last  = flight_last_q[0];
+  assign st_offset     = flight_offset_q[0];
+  assign st_count      = flight_count_q[0];
+  assign st_reserve    = flight_valid_q[0] && flight_first_q[0];
+
+  // both sums are formed ahead of the late commit
+  logic [4:0] lines_left;
+  logic [3:0] strobes_left;
+
+  assign lines_left   = pending_lines_q - (st_reserve ? 5'(flight_lines_q[0]) : 5'd0);
+  assign strobes_left = pending_strobes_q - (st_reserve ? 4'(flight_strobes_q[0]) : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      pending_lines_q   <= '0;
+      pending_strobes_q <= '0;
+    end else if (commit) begin
+      pending_lines_q   <= lines_left + 5'(request_lines);
+      pending_strobes_q <= strobes_left + 4'(request_strobes);
+    end else begin
+      pending_lines_q   <= lines_left;
+      pending_strobes_q <= strobes_left;
     end
   end
 
@@ -325,32 +531,32 @@ module vpu_seq_store
   // ==========================================================================
 
   always_comb begin
-    for (int t = 0; t < DEPTH; t++) begin
-      context_valid[t] = valid_q[t];
-      context_src[t]   = src_q[t];
+    for (int t = 0; t < SEQ_STORES; t++) begin
+      context_src[t] = src_q[t];
     end
-    active     = (used_q != 3'd0) || (flight_valid_q != '0);
-
-    read_valid = flight_valid_q[6];
-    read_bank  = flight_bank_q[6];
-    read_row   = flight_row_q[6];
-
-    obuf       = '0;
-    if (flight_valid_q[5]) begin
-      obuf.en   = 1'b1;
-      obuf.src  = {1'b0, flight_bank_q[5]};
-      obuf.slot = flight_word_q[5][0];
-    end
-
-    st_en      = flight_valid_q[4];
-    st_slot    = flight_valid_q[4] && flight_word_q[4][0];
-
-    st_reserve    = commit;
-    st_word_valid = flight_valid_q[0];
-    st_word       = flight_word_q[0];
-    st_word_last  = flight_last_q[0];
-    st_offset     = flight_valid_q[0] ? flight_offset_q[0] : request_offset;
-    st_count      = flight_valid_q[0] ? clamp_count(flight_count_q[0]) : clamp_count(request_count);
   end
+
+  assign context_valid = valid_q;
+  assign active        = valid_q != '0 || flight_valid_q != '0;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The checks wait for the first reset, so that a simulation that starts
+  // with every register unknown or at one is not judged. Only they read
+  // before_reset, and synthesis removes it.
+  logic before_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      before_reset <= 1'b0;
+    end
+  end
+
+  // every store start tried lies within the reach that the tables cover
+  start_in_reach : assert property (@(posedge clk)
+                                    disable iff (rst_n !== 1'b1 || before_reset !== 1'b0)
+                                    !(request && !full && start > 8'(SEQ_STORE_REACH)));
 
 endmodule
