@@ -12,8 +12,9 @@ Mizzle-VPU lane quad: design review
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 faults that they could show, each with its failing case. A second reading of
-the plan and the requirements later added cases C1 to C3. Nothing was run in
-either review. Every fix below is in the specification, and no requirement was
+the plan and the requirements later added cases C1 to C3, and the change to
+three pipes with whole-slice operand buffers was reviewed in the same way
+(T1 to T4). Nothing was run in any review. Every fix below is in the specification, and no requirement was
 eased.
 
 2 Findings
@@ -114,6 +115,45 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
        registers through logic. The budget is 2,000 - 800 - 60 = 1,140 ps less
        setup.
      - ``test=ahb``; ``hclk`` setup at sign-off
+   * - T1
+     - A 32-element store of ``p8`` issued to an idle quad has its words in
+       banks 0, 2, 4 and 6, and the window rule alone lets all four reads fall
+       into one cycle, while the crossbar carries one word into a buffer a
+       cycle.
+     - high
+     - The reservation table holds one capture per buffer and cycle besides one
+       read per bank and cycle, and the cycle model enforces the same. The lane
+       asserts one capture a buffer and cycle.
+     - ``test=conflicts`` segment 8 (a store and an FMA on an idle quad); the
+       sequencer's unit testbench; the lane's assertion in
+       ``scripts/lane_latencies.sh``
+   * - T2
+     - One load and one store with every three FMAs move half the stated link
+       traffic, so the target run never meets 7 operations in 8 cycles or 44 of
+       64 read slots per lane.
+     - high
+     - The target run uses two loads and two stores with every three FMAs
+       (plan, section 5.2.1). The store buffer has two word sets.
+     - ``test=workload``: ``fma_per_cycle`` with the load and store line rates
+       beside it
+   * - T3
+     - Back-to-back operations on a pipe: a window that opens after the last
+       use has 6 cycles, not 7, and with one waiting operation a second set
+       gains nothing.
+     - medium
+     - Use is defined at the read select, and the window runs from the cycle of
+       the last selection to the cycle before the first (plan, section 4.3).
+       The model, the reservation table and the RTL share the definition.
+     - ``test=conflicts`` segment 9 (reads at both ends of their windows,
+       counted by the probes of ``scripts/lane_latencies.sh``); the
+       sequencer's unit testbench against the model
+   * - T4
+     - The strip outline was not resized for its corrected count, and the quad
+       width did not add up.
+     - medium
+     - Both outlines follow from the synthesis of the frozen RTL with scan
+       flops at 56% (plan, section 9.1).
+     - the floorplan check and the targets' utilization of each partition
 
 3 Checked and found sound
 =========================

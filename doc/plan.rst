@@ -235,15 +235,16 @@ The words are placed by position, the order of their deadlines, and the
 three reads of one position are placed side by side, each seeing the reads of
 the positions before it. Only sources equal modulo 8 share a bank at one
 position: of two such sources the first takes the earliest free edge and the
-second the latest, and three such sources take the edges of their own class
-modulo 3. Each result word is written at the first of the edges
+second the latest, and of three the third takes the latest but one. The
+placement fails where two picks still meet. Each result word is written at the first of the edges
 ``S + 2i + 6`` to ``S + 2i + 8`` at which its bank's write port is free, and the
 delay goes to the lane with the word's odd element (section 4.2). When a
 placement fails, the start moves on by 2 cycles and stage 2 tries again in the
 next cycle, which widens every window by one cycle.
 
-A store is placed whole in stage 2. It starts at ``T``, the later of the end of
-the store before it and 5 cycles after the decision, and the store station
+A store is placed whole in stage 2. It starts at ``T``, the latest of the end of
+the store before it, 5 cycles after the decision and the first start at which
+each word can be read before the station takes it, and the store station
 takes word ``w`` in cycle ``T + w``. The store buffer's two word sets alternate
 between stores, so each word's read window reaches back over the store before
 it. At most four stores are placed ahead of the station. A store that sends
@@ -303,26 +304,26 @@ shared among the causes in proportion to their slots.
 =========================  ===========  ===========  ===============
 Cause of a lost slot       Target       Half rate    Short distance
 =========================  ===========  ===========  ===============
-source not ready           0.00         0.00         0.78
-bank read                  0.12         0.02         0.76
-buffer port                0.04         0.01         0.20
-bank write                 0.01         0.01         0.08
-pipe busy                  0.25         0.14         0.86
+source not ready           0.00         0.00         0.55
+bank read                  0.06         0.01         0.68
+buffer port                0.01         0.00         0.12
+bank write                 0.00         0.01         0.07
+pipe busy                  0.19         0.08         0.93
 load line not valid        0.00         0.00         0.00
 store buffer full          0.00         0.00         0.00
 issue                      0.00         0.00         0.00
-load path busy             0.00         0.00         0.24
+load path busy             0.00         0.00         0.30
 register order             0.00         0.00         0.00
-store order                0.00         0.00         1.04
-FMAs per cycle             **11.58**    11.83        8.05
+store order                0.00         0.00         1.17
+FMAs per cycle             **11.73**    11.91        8.19
 =========================  ===========  ===========  ===============
 
 Load lines not valid and a full store buffer cost nothing because the cache
 of these runs is ideal. Pipe busy counts cycles in which both contexts of
 every pipe are taken, so the issue has run ahead of the pipes, and its share
-is not lost work. In the target run the load path reads 0.97 lines a cycle
-and the store path writes 0.96, so the load path is the next limit. Seeds 2
-to 5 of the target run give 11.24 to 11.65. The short-distance mix loses most
+is not lost work. In the target run the load path reads 0.98 lines a cycle
+and the store path writes 0.98, so the load path is the next limit. Seeds 2
+to 5 of the target run give 11.40 to 11.72. The short-distance mix loses most
 to sources that are not ready and to stores that wait for them, since a
 source 4 operations back is not written yet.
 
@@ -473,17 +474,22 @@ about 80 ps of clock-to-output and strip wiring:
 
 ``80 + 3 (f + 10) + (1210 - I) <= 1210``
 
-With ``I = O = 540`` ps, ``f`` is 130 ps, and the far path needs 500 ps of the
-670 ps that the budget leaves lane 3's own input, so every position meets the
-period when every lane meets its budgets. The same sum holds westward for the
-store slots. A 64 um feedthrough on M4 or M6 with one or two repeaters takes
-about 60 to 90 ps at SS.
+The lanes are about 92 um wide at three pipes, and a feedthrough of that
+length on M4 or M6 with two repeaters takes about 140 ps at SS after
+placement. With ``I`` = 600 ps and ``O`` = 450 ps, ``f`` is 160 ps, and the far
+path reaches lane 3's input after 590 ps, within its input budget, so every
+position meets the period when every lane meets its budgets. The
+same sum holds westward for the store slots. A lane's input registers then
+have 610 ps from the pin and its output registers 760 ps to the pin, far
+more than their paths need.
 
 =========================================  ==========  ==========
 Lane port                                  Input, ps   Output, ps
 =========================================  ==========  ==========
-``cmd_in``, ``ld_in``, ``st_in``           540         ..
-``cmd_out``, ``ld_out``, ``st_out``        ..          540
+``cmd_in``, ``ld_in``, ``st_in``           600         ..
+``cmd_out``, ``ld_out``, ``st_out``        ..          450
+``rst_n``, ``scan_in``                     600         ..
+``scan_out``                               ..          450
 =========================================  ==========  ==========
 
 9 Floorplan
@@ -503,18 +509,19 @@ The regions below make up the outline.
 ==================  ================  ==========================================================
 Region              Size, um          Contents, west to east
 ==================  ================  ==========================================================
-Lane                63.72 x 140.40    interface band (stations, feedthrough buffers), bank column
+Lane                92.88 x 140.40    interface band (stations, feedthrough buffers), bank column
                                       W (banks 0 to 3, mirrored, pins east), centre (crossbar,
                                       operand buffers, write path, FMA pipes stacked north to
                                       south), bank column E (banks 4 to 7, pins west), east band
                                       of feedthrough buffers
-Strip               75.60 x 140.40    west band (link registers, port buffers), load-return
+Strip               109.08 x 140.40   west band (link registers, port buffers), load-return
                                       buffer column (pins west), store buffer column (pins east),
                                       east band (rotator, merge, sequencer, AHB block, stations)
 Channels            6.048 wide        straight lane-to-lane wires, tie cells, M7 straps
-North channel       8.10 tall         clock spine, reset stations, scan stitching
+North channel       8.10 tall         clock spine, scan stitching, no strip logic east of the strip
+                                      (a soft blockage keeps global placement out)
 East channel        3.24 wide         tie cells of lane 3's unused store inputs
-Quad                358.45 x 149.04   all lanes in R0
+Quad                508.57 x 149.04   all lanes in R0
 ==================  ================  ==========================================================
 
 ``op_`` and ``ahb_`` pins are on the quad's north edge, ``lr_`` and ``st_`` on
@@ -525,9 +532,9 @@ carry only power.
 9.1 Outline at RTL freeze
 -------------------------
 
-The outline is derived from the synthesis of the frozen RTL at SS (16,810
-cells in the lane, 23,716 in the top besides the lanes) at a starting
-utilization of 56% per partition. The area counts standard cells and
+The outline is derived from the synthesis of the frozen RTL at SS (29,406
+cells in the lane, 40,569 in the top besides the lanes, run record r13) at a
+starting utilization of 56% per partition. The area counts standard cells and
 memories, with every flop counted as the scan flop that replaces it. The
 width is the area over 0.56 and over the height, rounded up to a step of
 1.08 um. Tap cells are left out of the area and give about one more point.
@@ -538,8 +545,8 @@ The table gives each partition's derivation.
 Partition  Cells with scan,  Memories,    Total,     Height, um  Width at 56%,  Core width,  Utilization
            um2               um2          um2                    um             um
 =========  ================  ===========  =========  ==========  =============  ===========  ===========
-Lane       2,601.4           2,247.2      4,848.5    139.32      62.15          62.64        55.6%
-Strip      3,653.9           2,247.2      5,901.0    140.40      75.05          75.60        55.6%
+Lane       4,897.2           2,247.2      7,144.4    139.32      91.57          91.80        55.9%
+Strip      6,297.2           2,247.2      8,544.4    140.40      108.67         109.08       55.8%
 =========  ================  ===========  =========  ==========  =============  ===========  ===========
 
 The lane's die adds a margin of 0.54 um on each side to its core. The quad's
@@ -550,13 +557,11 @@ margin of 0.27 um on each side. The dies follow.
 ===========  ===================================================  ===========  ===========  ==============
 Level        Core width, um                                       Die width    Die height   Die area, um2
 ===========  ===================================================  ===========  ===========  ==============
-Lane         62.64                                                63.72        140.40       8,946.3
-Quad         75.60 + 4 x (6.048 + 63.72) + 3.24 = 357.91           358.45       149.04       53,423.7
+Lane         91.80                                                92.88        140.40       13,040.4
+Quad         109.08 + 4 x (6.048 + 92.88) + 3.24 = 508.03          508.57       149.04       75,797.6
 ===========  ===================================================  ===========  ===========  ==============
 
-These die areas are the goals on ``die_area_um2`` of the two levels from RTL
-freeze on.
-
+At two pipes the dies were 8,946.3 um2 (lane) and 53,423.7 um2 (quad).
 
 10 Clocks, resets and scan
 ==========================
@@ -583,7 +588,8 @@ qualifies have no reset, which saves about one gate per bit in 256-bit and
 synchronizers themselves have no reset either, so that no reset logic stands
 in a crossing, and the ``lr_link_up`` input register samples the pin through
 reset. The ``vclk`` domain's reset reaches each lane through a
-reset station in the north channel. The crossings between ``hclk`` and
+reset station of its own, a register that the placement puts near the
+strip's north-east corner. The crossings between ``hclk`` and
 ``vclk`` are the AHB request and acknowledge toggles and the ``vclk`` reset
 state, each through ``vpu_sync``, and the held address, write data and read
 data that these qualify.
@@ -646,8 +652,26 @@ sustained target follows as 4 x ``FMA_PIPES`` - 1 = 11 FMAs per cycle.
 With whole-slice operand buffers the lane is planned at 28,000 to 32,000
 cells. The top came to about 23,000 cells at its first working synthesis,
 mainly in the sequencer's tables and the 256-bit registers of the load and
-store paths, so its planned size is corrected to 24,000 and the quad to about
-144,000.
+store paths, so its planned size was corrected to 24,000 and the quad to
+about 144,000.
+
+The first syntheses at three pipes with the whole-slice buffers gave the
+counts below (run records r12 and r13).
+
+========================  ===========  ===========  ============================================
+Level                     Planned      Synthesized  Note
+========================  ===========  ===========  ============================================
+Lane                      30,000       29,406       6,294 registers, 8 memories besides
+Top (strip)               24,000       40,569       7,884 registers; 62,896 with the first
+                                                    sequencer, whose placement missed the clock
+Quad                      144,000      158,193      top plus four lanes
+========================  ===========  ===========  ============================================
+
+The strip is larger than planned because the sequencer's three reservation
+tables cover 30 to 40 edges each, its stage-2 placement is built as one-hot
+and thermometer logic to meet the cycle, and each pipe's context holds the
+windows of four words of three sources. Without the placement logic the strip
+was 31,287 cells. The lane meets its plan.
 
 14 Verification
 ===============
