@@ -45,7 +45,19 @@ fi
 # ============================================================================
 
 # A run passes when its last line is BENCH PASS and no error, failed
-# assertion or fatal message stands in its log.
+# assertion or fatal message stands in its log. The simulator's own report
+# lines after the bench's finish (starting "- ") are not the bench's.
+verdict() {
+  local log=$1
+  if [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+    echo FAIL
+  elif grep -Eq "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log"; then
+    echo FAIL
+  else
+    echo PASS
+  fi
+}
+
 failed=0
 count=0
 while IFS= read -r plusargs; do
@@ -53,12 +65,9 @@ while IFS= read -r plusargs; do
   count=$((count + 1))
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$out/run.$name.log"
-  status=PASS
-  if ! timeout 300 "$out/obj/sim" $plusargs +period_ns=1.25 > "$log" 2>&1; then
-    status=FAIL
-  elif [ "$(tail -n 1 "$log")" != "BENCH PASS" ]; then
-    status=FAIL
-  elif grep -Eq "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log"; then
+  if timeout 300 "$out/obj/sim" $plusargs +period_ns=1.25 > "$log" 2>&1; then
+    status=$(verdict "$log")
+  else
     status=FAIL
   fi
   [ "$status" = PASS ] || failed=$((failed + 1))
