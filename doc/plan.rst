@@ -588,8 +588,8 @@ qualifies have no reset, which saves about one gate per bit in 256-bit and
 synchronizers themselves have no reset either, so that no reset logic stands
 in a crossing, and the ``lr_link_up`` input register samples the pin through
 reset. The ``vclk`` domain's reset reaches each lane through a
-reset station of its own, a register that the placement puts near the
-strip's north-east corner. The crossings between ``hclk`` and
+reset station of its own, a register that the placement puts in the
+channel beside that lane, at its north end. The crossings between ``hclk`` and
 ``vclk`` are the AHB request and acknowledge toggles and the ``vclk`` reset
 state, each through ``vpu_sync``, and the held address, write data and read
 data that these qualify.

@@ -7,7 +7,8 @@
 r12: read placement rebuilt for the 1.25 ns cycle
 ===============================================
 
-The sequencer was first built to the policy of r11, cycle for cycle: its unit
+The sequencer was first built to the policy of r11, cycle for cycle (that
+RTL was not committed): its unit
 testbench matched the model's issue cycle for every operation of the three
 cases (4,200, 4,000 and 2,000 operations). Synthesized at SS with the lanes as
 black boxes, the top then missed the clock badly.

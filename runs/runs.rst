@@ -31,7 +31,10 @@ r08    37969bd     quad    sign-off         +52.4     0           +10.4 FF  0   
 r09    aa5adfe     lane    SIGNOFF PASS     +39.8     0           +8.6 FF   0         0      2,940.3          same layout, GDS without timestamps
 r09    aa5adfe     quad    sign-off         +46.9     0           +10.5 FF  0         105    4,531.1          tap source buffers, skew 98 to 54 ps
 r10    f7d0a8c     quad    SIGNOFF PASS     +50.4     0           +9.9 FF   0         0      4,559.6          M7 straps 0.544 um, bench, quad signed off
-r11    ..          model   cycle model      ..        ..          ..        ..        ..     ..               three pipes: 11.50 FMAs per cycle
+r11    8fde6eb     model   cycle model      ..        ..          ..        ..        ..     ..               three pipes: 11.50 FMAs per cycle
+r12    ..          quad    synthesis        -1,108.0  ..          ..        ..        ..     ..               placement by position, 11.73 in model
+r13    f5f0b59     lane    routed, GDS      +22.4     0           +5.1 FF   0         0      5,476.0          three pipes, lane 92.88 um wide
+r13    f5f0b59     quad    routed, GDS      +20.5     0           +11.0 FF  0         0      7,665.3          north channel blockage, 8 gcells
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the
