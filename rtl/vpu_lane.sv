@@ -126,13 +126,16 @@ module vpu_lane
   // ==========================================================================
 
   // The checks wait for the first reset, so that a simulation that starts
-  // with every register unknown or at one is not judged. Only they read
-  // before_reset, and synthesis removes it.
-  logic before_reset;
+  // with every register unknown, random or at one is not judged. Only a reset
+  // loads the mark, and a random start matches it once in 2^32. Only the
+  // checks read it, and synthesis removes it.
+  localparam logic [31:0] RESET_MARK = 32'h5A3C_96E1;
+
+  logic [31:0] reset_mark;
 
   always_ff @(posedge vclk) begin
     if (!reset_n) begin
-      before_reset <= 1'b0;
+      reset_mark <= RESET_MARK;
     end
   end
 
@@ -155,7 +158,7 @@ module vpu_lane
     end
 
     single_capture : assert property (@(posedge vclk)
-                                      disable iff (reset_n !== 1'b1 || before_reset !== 1'b0)
+                                      disable iff (reset_n !== 1'b1 || reset_mark !== RESET_MARK)
                                       $onehot0(words)
                                       && $onehot0({bank_select[k], result_select[k]})
                                       && (~|result_select[k] || $onehot0(halves)));

@@ -189,13 +189,16 @@ module vpu_lane_write
   end
 
   // The checks wait for the first reset, so that a simulation that starts
-  // with every register unknown or at one is not judged. Only they read
-  // before_reset, and synthesis removes it.
-  logic before_reset;
+  // with every register unknown, random or at one is not judged. Only a reset
+  // loads the mark, and a random start matches it once in 2^32. Only the
+  // checks read it, and synthesis removes it.
+  localparam logic [31:0] RESET_MARK = 32'h5A3C_96E1;
+
+  logic [31:0] reset_mark;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      before_reset <= 1'b0;
+      reset_mark <= RESET_MARK;
     end
   end
 
@@ -222,14 +225,14 @@ module vpu_lane_write
     // The sequencer reserves every bank write, delayed ones included, so two
     // writers are a fault.
     single_writer : assert property (@(posedge clk)
-                                     disable iff (rst_n !== 1'b1 || before_reset !== 1'b0)
+                                     disable iff (rst_n !== 1'b1 || reset_mark !== RESET_MARK)
                                      (select[b] & (select[b] - WRITERS'(1))) == '0);
   end
 
   // A completed word with delay 3 would be lost in the first delay register.
   for (genvar p = 0; p < FMA_PIPES; p++) begin : g_slip_check
     legal_slip : assert property (@(posedge clk)
-                                  disable iff (rst_n !== 1'b1 || before_reset !== 1'b0)
+                                  disable iff (rst_n !== 1'b1 || reset_mark !== RESET_MARK)
                                   !complete[p] || complete_slip[p] != 2'd3);
   end
 
