@@ -445,22 +445,23 @@ inputs of lane 3) are tied at the top.
 The buses crossing a partition boundary are listed below with their worst
 slack from flat timing of the routed quad with each lane's netlist and
 extracted parasitics (own flat timing script on the netlists and parasitics
-of sign-off run r10), setup at SS and hold at FF in functional mode.
+of the sign-off runs r14 of both levels), setup at SS and hold at FF in
+functional mode, the worst over the four lanes.
 
 =========  ===================  =====  ======  =============  =======================  =========  ========
 Bus        Direction            Width  Layers  Stations       Feedthrough slots        Setup, ps  Hold, ps
 =========  ===================  =====  ======  =============  =======================  =========  ========
-``cmd_``   strip to every lane  158    M4, M6  strip, lane    whole word, every lane   +402.2     +57.2
-``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +592.1     +53.9
+``cmd_``   strip to every lane  223    M4, M6  strip, lane    whole word, every lane   +374.0     +68.8
+``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +398.5     +76.2
                                                               lane 1 slots 2 to 3,
                                                               lane 2 slot 3
-``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +700.1     +53.2
-``scan_``  north channel        5      M5      none           none                     +302.6     +65.8
-``rst_n``  strip to lanes       1      M5      one a lane     none                     +694.1     +95.5
+``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +413.8     +32.1
+``scan_``  north channel        5      M5      none           none                     +241.7     +44.2
+``rst_n``  strip to lanes       1      M5      one a lane     none                     +773.8     +75.0
 ``vclk``   north channel        1      M5      none           none                     ..         ..
 =========  ===================  =====  ======  =============  =======================  =========  ========
 
-About 670 bits enter lane 0 on its west edge at two pipes.
+About 735 bits enter lane 0 on its west edge at three pipes.
 
 8.1 Partition port budgets
 --------------------------

@@ -35,6 +35,8 @@ r11    8fde6eb     model   cycle model      ..        ..          ..        ..  
 r12    ..          quad    synthesis        -1,108.0  ..          ..        ..        ..     ..               placement by position, 11.73 in model
 r13    f5f0b59     lane    routed, GDS      +22.4     0           +5.1 FF   0         0      5,476.0          three pipes, lane 92.88 um wide
 r13    f5f0b59     quad    routed, GDS      +20.5     0           +11.0 FF  0         0      7,665.3          north channel blockage, 8 gcells
+r14    f5f0b59     lane    sign-off         +36.1     0           +11.4 FF  0         0      5,476.0          control mutants 55%, not signed off
+r14    b9bbc1a     quad    sign-off         +34.6     0           +10.7 FF  0         ..     7,665.3          gatesim, rtl, mutants fail
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the
