@@ -495,7 +495,7 @@ module vpu_seq
   logic [SEQ_WINDOW+5:0]             rel_read_q  [BANKS];
   logic [SEQ_WINDOW+5:0]             rel_port_q  [3];
   logic [FMA_PIPES-1:0]              rel_pipe_q;
-  logic [SEQ_FMA_REACH:FLOOR]        rel_start_q [BANKS + 3];
+  logic [SEQ_FMA_REACH-FLOOR:0]      rel_start_q [BANKS + 3];
   logic [READ_EDGES-1:0][BANKS-1:0]  read_prior;
   logic [PORT_EDGES-1:0][OBUFS-2:0]  port_prior;
 
@@ -536,10 +536,10 @@ module vpu_seq
         r = c + 12 - s;
         if (r >= 0 && r < SEQ_WINDOW + 6) begin
           for (int b = 0; b < BANKS; b++) begin
-            read_prior[c][b] = read_prior[c][b] | (rel_start_q[b][s] && rel_read_q[b][r]);
+            read_prior[c][b] = read_prior[c][b] | (rel_start_q[b][s - FLOOR] && rel_read_q[b][r]);
           end
           for (int k = 0; k < 3; k++) begin
-            captures[k] = captures[k] | (rel_start_q[BANKS+k][s] && rel_port_q[k][r]);
+            captures[k] = captures[k] | (rel_start_q[BANKS+k][s - FLOOR] && rel_port_q[k][r]);
           end
         end
       end

@@ -55,13 +55,13 @@ module vpu_seq_pipe
   logic [SEQ_CONTEXTS-1:0] valid_q;
   logic signed [6:0]       start_q   [SEQ_CONTEXTS];
   logic [REG_W-1:0]        dest_q    [SEQ_CONTEXTS];
-  logic [REG_W-1:0]        src_q     [SEQ_CONTEXTS][3];
+  logic [2:0][REG_W-1:0]   src_q     [SEQ_CONTEXTS];
   logic [3:0]              flags_q   [SEQ_CONTEXTS];
   logic [2:0]              forward_q [SEQ_CONTEXTS];
-  logic [1:0]              fpipe_q   [SEQ_CONTEXTS][3];
-  logic [1:0]              lag_q     [SEQ_CONTEXTS][3];
-  logic [2:0]              offset_q  [SEQ_CONTEXTS][4][3];
-  logic [1:0]              slip_q    [SEQ_CONTEXTS][4];
+  logic [2:0][1:0]         fpipe_q   [SEQ_CONTEXTS];
+  logic [2:0][1:0]         lag_q     [SEQ_CONTEXTS];
+  logic [3:0][2:0][2:0]    offset_q  [SEQ_CONTEXTS];
+  logic [3:0][1:0]         slip_q    [SEQ_CONTEXTS];
 
   logic                    target;
   logic [SEQ_CONTEXTS-1:0] retire;

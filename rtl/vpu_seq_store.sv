@@ -93,7 +93,7 @@ module vpu_seq_store
   logic [1:0]            strobes_q [SEQ_STORES];
   logic                  set_q    [SEQ_STORES];
   logic signed [6:0]     start_q  [SEQ_STORES];
-  logic signed [6:0]     edge_q   [SEQ_STORES][4];
+  logic [3:0][6:0]       edge_q   [SEQ_STORES];
   logic [SEQ_STORES-1:0] retire;
   logic                  full;
 
@@ -113,7 +113,7 @@ module vpu_seq_store
   // ==========================================================================
 
   logic signed [6:0] free_q;
-  logic signed [6:0] last_q [2][4];
+  logic [3:0][6:0]   last_q [2];
   logic              set_next_q;
   // A store starts no sooner than every word is readable before the station
   // takes it: the producer's readable edge of word w plus 1 - w, which is
@@ -207,7 +207,7 @@ module vpu_seq_store
                 (request_ready[w][3] && settled(c - 6 - 2 * w)) ||
                 (request_ready[w][4] && settled(c - 7 - 2 * w));
         base[w][c] = c >= 1 && reached(c - w + 4) && !reached(c - w + SEQ_WINDOW + 4) &&
-                     last_q[set_next_q][w] <= 7'(c + 3) && ready && !port_busy[c] &&
+                     $signed(last_q[set_next_q][w]) <= 7'(c + 3) && ready && !port_busy[c] &&
                      (read_busy[c] & request_bank[w]) == '0 && 3'(w) < request_words;
       end
     end
