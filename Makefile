@@ -51,7 +51,7 @@ $(BUILD)/%/stamps/detail:     flow/detail_place.tcl flow/stage_checks.tcl $(FLOW
 $(BUILD)/%/stamps/floorplan:  flow/floorplan.tcl flow/%/outline.tcl flow/%/macros.tcl flow/%/pins.tcl \
                               $(FLOW_COMMON) FORCE ; $(stamp)
 $(BUILD)/%/stamps/cts:        flow/cts.tcl flow/netlist.tcl flow/stage_checks.tcl $(FLOW_COMMON) FORCE ; $(stamp)
-$(BUILD)/%/stamps/route:      flow/route.tcl flow/stage_checks.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(BUILD)/%/stamps/route:      flow/route.tcl flow/early_clock.tcl flow/stage_checks.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(BUILD)/%/stamps/final:      flow/final.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(BUILD)/%/stamps/gds:        flow/gds.py FORCE ; $(stamp)
 $(BUILD)/%/stamps/picture:    scripts/picture.py FORCE ; $(stamp)

@@ -123,11 +123,11 @@ set_false_path -hold -from [get_ports {vrst_n hrst_n}]
 # Test ports
 # ============================================================================
 
-# Chain 11 holds the hclk registers, the others vclk registers. Scan data
+# Chain 15 holds the hclk registers, the others vclk registers. Scan data
 # moves only at the shift clock, so the pins get a fifth of the period for
 # the tester's side in both modes.
-set vclk_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set vclk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set vclk_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set vclk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set test_budget   [expr {$vclk_period / 5}]
 
 set_input_delay  {*}$vclk_arrival -max $test_budget [get_ports {scan_en test_mode}]
@@ -137,10 +137,10 @@ set_input_delay  {*}$vclk_arrival -min 0            $vclk_scan_in
 set_output_delay {*}$vclk_arrival -max $test_budget $vclk_scan_out
 set_output_delay {*}$vclk_arrival -min 0            $vclk_scan_out
 
-set_input_delay  {*}$hclk_arrival -max [expr {$hclk_period / 5}] [get_ports {scan_in[11]}]
-set_input_delay  {*}$hclk_arrival -min 0                         [get_ports {scan_in[11]}]
-set_output_delay {*}$hclk_arrival -max [expr {$hclk_period / 5}] [get_ports {scan_out[11]}]
-set_output_delay {*}$hclk_arrival -min 0                         [get_ports {scan_out[11]}]
+set_input_delay  {*}$hclk_arrival -max [expr {$hclk_period / 5}] [get_ports {scan_in[15]}]
+set_input_delay  {*}$hclk_arrival -min 0                         [get_ports {scan_in[15]}]
+set_output_delay {*}$hclk_arrival -max [expr {$hclk_period / 5}] [get_ports {scan_out[15]}]
+set_output_delay {*}$hclk_arrival -min 0                         [get_ports {scan_out[15]}]
 
 # ============================================================================
 # Crossings between vclk and hclk

@@ -59,8 +59,8 @@ Port                 Dir    Width  Clock   Function
 ``ahb_hrdata``       out    32     hclk    read data
 ``scan_en``          in     1      ..      scan shift enable
 ``test_mode``        in     1      ..      test mode, bypasses the reset synchronizers
-``scan_in``          in     12     ..      scan chain inputs
-``scan_out``         out    12     ..      scan chain outputs
+``scan_in``          in     16     ..      scan chain inputs
+``scan_out``         out    16     ..      scan chain outputs
 ===================  =====  =====  ======  ================================================
 
 ``scan_en`` and ``test_mode`` must be low in functional operation.

@@ -189,8 +189,8 @@ Lane port          Edge         Width                 Function
 ``vclk``           north        1                     clock
 ``rst_n``          north        1                     synchronized reset from the strip
 ``scan_en``        north        1                     scan enable, clock gate test enable
-``scan_in``        north        2                     scan chain inputs
-``scan_out``       north        2                     scan chain outputs
+``scan_in``        north        3                     scan chain inputs
+``scan_out``       north        3                     scan chain outputs
 =================  ===========  ====================  =========================
 
 5 Strip
@@ -598,7 +598,8 @@ data that these qualify.
 Full scan covers every register but the reset synchronizers. Flops are
 swapped for scan flops after the floorplan and stitched by location after the
 first global placement. Each chain stays in one clock domain with at most
-3,000 flops. Each lane has two chains, the strip three on ``vclk`` and one on
+3,000 flops. Each lane has three chains (6,294 flops, 2,098 a chain; two
+chains would hold 3,147), the strip three on ``vclk`` and one on
 ``hclk``, and the lane chains reach the quad's ``scan_`` ports on the strip's
 north edge through the north channel.
 

@@ -48,6 +48,18 @@ detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $min_layer -top_routing_layer $max_layer
 
 # ============================================================================
+# Early registers
+# ============================================================================
+
+source flow/early_clock.tcl
+extract_parasitics {*}$extraction_options -ext_model_file $platform/rcx_patterns.rules
+if {[balance_early_registers]} {
+  detailed_placement
+  detailed_route -output_drc $reports/route_drc.rpt \
+    -bottom_routing_layer $min_layer -top_routing_layer $max_layer
+}
+
+# ============================================================================
 # Repair on extracted wires
 # ============================================================================
 

@@ -75,8 +75,8 @@ package vpu_pkg;
                                     SEQ_FMA_REACH + 12 : SEQ_LOAD_LAST + 1;
 
   // lane scan chains and quad scan chains
-  localparam int LANE_CHAINS = 2;
-  localparam int QUAD_CHAINS = 12;
+  localparam int LANE_CHAINS = 3;
+  localparam int QUAD_CHAINS = 16;
 
   // ==========================================================================
   // Operation word (op_data)

@@ -326,8 +326,8 @@ module vpu_quad
     .vclk     (vclk),
     .rst_n    (lane_rst_n[0]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[1:0]),
-    .scan_out (scan_out[1:0]),
+    .scan_in  (scan_in[0 +: LANE_CHAINS]),
+    .scan_out (scan_out[0 +: LANE_CHAINS]),
     .cmd_in   (lane_cmd_in[0]),
     .cmd_out  (lane_cmd_out[0]),
     .ld_in    (lane_ld_in[0]),
@@ -340,8 +340,8 @@ module vpu_quad
     .vclk     (vclk),
     .rst_n    (lane_rst_n[1]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[3:2]),
-    .scan_out (scan_out[3:2]),
+    .scan_in  (scan_in[LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out (scan_out[LANE_CHAINS +: LANE_CHAINS]),
     .cmd_in   (lane_cmd_in[1]),
     .cmd_out  (lane_cmd_out[1]),
     .ld_in    (lane_ld_in[1]),
@@ -354,8 +354,8 @@ module vpu_quad
     .vclk     (vclk),
     .rst_n    (lane_rst_n[2]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[5:4]),
-    .scan_out (scan_out[5:4]),
+    .scan_in  (scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out (scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
     .cmd_in   (lane_cmd_in[2]),
     .cmd_out  (lane_cmd_out[2]),
     .ld_in    (lane_ld_in[2]),
@@ -368,8 +368,8 @@ module vpu_quad
     .vclk     (vclk),
     .rst_n    (lane_rst_n[3]),
     .scan_en  (scan_en),
-    .scan_in  (scan_in[7:6]),
-    .scan_out (scan_out[7:6]),
+    .scan_in  (scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
+    .scan_out (scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
     .cmd_in   (lane_cmd_in[3]),
     .cmd_out  (lane_cmd_out[3]),
     .ld_in    (lane_ld_in[3]),
@@ -379,6 +379,6 @@ module vpu_quad
   );
 
   // strip chains, stitched with the strip's flops after placement
-  assign scan_out[QUAD_CHAINS-1:2*LANES] = '0;
+  assign scan_out[QUAD_CHAINS-1:LANE_CHAINS*LANES] = '0;
 
 endmodule

@@ -154,7 +154,7 @@ module vpu_quad_tb;
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
-  logic [11:0]  scan_out;
+  logic [15:0]  scan_out;
 
   vpu_quad dut (
     .vclk          (vclk),
@@ -187,7 +187,7 @@ module vpu_quad_tb;
     .ahb_hrdata    (ahb_hrdata),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (12'd0),
+    .scan_in       (16'd0),
     .scan_out      (scan_out)
   );
 

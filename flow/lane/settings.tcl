@@ -51,7 +51,7 @@ set mirror_shift         0.024
 set edge_layers          {M4 M6}
 set edge_buses           {ld st cmd}
 set north_layer          M5
-set north_pins           {vclk rst_n scan_en scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
+set north_pins           {vclk rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_out[0] scan_out[1] scan_out[2]}
 set pin_sides            {
   west  {cmd_in* ld_in* st_out*}
   east  {cmd_out* ld_out* st_in*}
@@ -74,7 +74,7 @@ set grid_block_master    {}
 # Scan
 # ============================================================================
 
-set scan_chains          {{0 vclk} {1 vclk}}
+set scan_chains          {{0 vclk} {1 vclk} {2 vclk}}
 set scan_max_length      3000
 
 # ============================================================================
@@ -117,6 +117,11 @@ set tap_delay_step       15
 set tap_delays_most      3
 set tap_source_buffer    {}
 set tap_source_delay     0
+
+# A register more than early_clock_limit ps ahead of the registers' mean
+# clock arrival at SS gets up to early_clock_delays delay buffers.
+set early_clock_limit    15
+set early_clock_delays   3
 
 # ============================================================================
 # Repair

@@ -90,12 +90,14 @@ set grid_block_halo      {1.08 1.08}
 # Scan
 # ============================================================================
 
-# Eight lane chains pass through, and the strip's registers make three vclk
-# chains and one hclk chain.
+# Twelve lane chains pass through, and the strip's registers make three
+# vclk chains and one hclk chain.
 set scan_chains          {
-  {0 u_lane0:0} {1 u_lane0:1} {2 u_lane1:0} {3 u_lane1:1}
-  {4 u_lane2:0} {5 u_lane2:1} {6 u_lane3:0} {7 u_lane3:1}
-  {8 vclk} {9 vclk} {10 vclk} {11 hclk}
+  {0 u_lane0:0}  {1 u_lane0:1}  {2 u_lane0:2}
+  {3 u_lane1:0}  {4 u_lane1:1}  {5 u_lane1:2}
+  {6 u_lane2:0}  {7 u_lane2:1}  {8 u_lane2:2}
+  {9 u_lane3:0}  {10 u_lane3:1} {11 u_lane3:2}
+  {12 vclk} {13 vclk} {14 vclk} {15 hclk}
 }
 set scan_max_length      3000
 
@@ -144,6 +146,11 @@ set tap_delay_step       15
 set tap_delays_most      3
 set tap_source_buffer    BUFx4_ASAP7_75t_L
 set tap_source_delay     15
+
+# A register more than early_clock_limit ps ahead of the registers' mean
+# clock arrival at SS gets up to early_clock_delays delay buffers.
+set early_clock_limit    15
+set early_clock_delays   3
 
 # ============================================================================
 # Repair
