@@ -104,6 +104,11 @@ module vpu_quad_tb;
     end
   end
 
+  // Nothing issues in the drain, and an issued store still passes the 12
+  // registers that the store path bound counts after the operation register.
+  // One edge is left for where the drain's count starts.
+  localparam int DRAIN_TO_LINE_MIN = 11;
+
   // The first operation's first store line after the drain: a store on an
   // otherwise idle quad takes at most 13 edges from its handshake to the
   // sampled st_valid, counted from the drain's end where that is later.
@@ -408,6 +413,65 @@ module vpu_quad_tb;
   endtask
 
   // ==========================================================================
+  // Issue timing against the cycle model
+  // ==========================================================================
+
+  // The timing file gives, for each operation of some segments, the edge of
+  // its handshake that the cycle model of the sequencer and banks predicts
+  // behind the four-entry operation queue, counted from the first handshake
+  // of its segment. The RTL shares the model's policy, so every edge must
+  // match.
+  logic [31:0] model_edges [0:MAX_RECORDS-1];
+  string       timing_path = "";
+  bit          timing_loaded = 0;
+
+  task automatic load_model_edges();
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      model_edges[i] = '0;
+    end
+    $readmemh(timing_path, model_edges);
+    timing_loaded = 1;
+    if (int'(model_edges[0]) != u_ops.record_count) begin
+      report_error($sformatf("%s holds %0d records for %0d operations", timing_path, model_edges[0], u_ops.record_count));
+    end
+  endtask
+
+  task automatic check_issue_timing(input int segment);
+    int first;
+    int last;
+    int timed;
+    int wrong;
+    int measured;
+    int expected;
+
+    if (!timing_loaded) begin
+      load_model_edges();
+    end
+    first = u_ops.first_of(8'(segment));
+    last  = u_ops.last_of(8'(segment));
+    timed = 0;
+    wrong = 0;
+    for (int i = first; first >= 0 && i <= last; i++) begin
+      if (u_ops.segment_of(i) == 8'(segment) && model_edges[i + 1][31]) begin
+        timed++;
+        measured = int'(u_ops.accept_edge[i]) - int'(u_ops.accept_edge[first]);
+        expected = int'(model_edges[i + 1][30:0]);
+        if (measured != expected) begin
+          if (wrong == 0) begin
+            report_error($sformatf("segment %0d: operation %0d of %0d is accepted %0d edges after the first, the cycle model gives %0d",
+                                   segment, i - first, last - first + 1, measured, expected));
+          end
+          wrong++;
+        end
+      end
+    end
+    check(timed > 0, $sformatf("segment %0d has no handshake edges from the cycle model", segment));
+    if (wrong > 1) begin
+      report_error($sformatf("segment %0d: %0d of %0d handshakes away from the cycle model", segment, wrong, timed));
+    end
+  endtask
+
+  // ==========================================================================
   // Run: throughput workloads, FP32 or packed BF16
   // ==========================================================================
 
@@ -684,6 +748,18 @@ module vpu_quad_tb;
       check(u_ops.first_of(8'(LOADS_BATCH + offset)) >= 0, $sformatf("the loads run holds no loads at offset %0d", offset));
       run_segment(LOADS_BATCH + offset, $sformatf("loads of every count at offset %0d", offset));
     end
+
+    // loads back to back with their lines in place, then their stores
+    check(u_ops.first_of(8'(LOADS_BURST)) >= 0, "the loads run holds no burst of loads");
+    u_cache.queue_lines(8'(LOADS_BURST));
+    u_cache.wait_lines_sent();
+    vclk_cycles(4);
+    run_segment(LOADS_BURST, "loads back to back", 0);
+
+    for (int segment = 1; segment <= segments; segment++) begin
+      check_issue_timing(segment);
+    end
+    check_issue_timing(LOADS_BURST);
   endtask
 
   // ==========================================================================
@@ -891,6 +967,9 @@ module vpu_quad_tb;
     $display("FIGURE first_after_link %0d", after);
     check(after <= 13, $sformatf("after a link restart the first store's line is sampled %0d edges after the drain, bound 13",
                                  after));
+    check(after >= DRAIN_TO_LINE_MIN,
+          $sformatf("after a link restart the first store's line is sampled %0d edges after the drain, at least %0d expected",
+                    after, DRAIN_TO_LINE_MIN));
   endtask
 
   // ==========================================================================
@@ -919,6 +998,9 @@ module vpu_quad_tb;
     run_segment(3, "chaining two producers");
     run_segment(4, "chaining late forwarded starts");
     run_segment(5, "chaining between every pair of pipes");
+    for (int segment = 1; segment <= 5; segment++) begin
+      check_issue_timing(segment);
+    end
   endtask
 
   // ==========================================================================
@@ -953,6 +1035,9 @@ module vpu_quad_tb;
     run_segment(7, "conflicts source in the bank of a pair");
     run_segment(8, "conflicts store and FMA on an idle quad");
     run_segment(9, "conflicts reads at both ends of their windows");
+    for (int segment = 1; segment <= 9; segment++) begin
+      check_issue_timing(segment);
+    end
     $display("# conflict rates: FP32 FMAs per cycle between the 9th and the 5th last handshake of each segment");
     $display("FIGURE conflict_pair_fma_per_cycle %.3f", segment_rate(1));
     $display("FIGURE conflict_bank_fma_per_cycle %.3f", segment_rate(2));
@@ -981,6 +1066,9 @@ module vpu_quad_tb;
     run_segment(1, "special values through loads and stores");
     run_segment(2, "special FMAs");
     run_segment(3, "special FMAs with every count field");
+    for (int segment = 1; segment <= 3; segment++) begin
+      check_issue_timing(segment);
+    end
   endtask
 
   // ==========================================================================
@@ -1270,6 +1358,9 @@ module vpu_quad_tb;
     worst_after_reset = after > worst_after_reset ? after : worst_after_reset;
     check(after <= 13, $sformatf("vrst_n recovery %0d: the first store's line is sampled %0d edges after the drain, bound 13",
                                  iteration, after));
+    check(after >= DRAIN_TO_LINE_MIN,
+          $sformatf("vrst_n recovery %0d: the first store's line is sampled %0d edges after the drain, at least %0d expected",
+                    iteration, after, DRAIN_TO_LINE_MIN));
   endtask
 
   // A CTRL write of COUNT_EN cut by a vrst_n pulse over a single vclk edge,
@@ -1492,6 +1583,7 @@ module vpu_quad_tb;
     path = {path, "/", test};
     u_ops.load_file({path, ".ops.hex"});
     u_cache.load_files({path, ".lines.hex"}, {path, ".stores.hex"});
+    timing_path = {path, ".timing.hex"};
 
     fork
       begin

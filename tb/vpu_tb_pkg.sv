@@ -16,8 +16,11 @@ package vpu_tb_pkg;
   // ops:    seg[127:120] flags[119:112] gap[111:96] op[95:0]
   // lines:  data[319:64] seed[63:32] seg[31:24] kind[23:16] flags[15:8] tag[7:0]
   // stores: data[303:48] strb[47:16] seg[15:8] flags[7:0]
+  // timing: timed[31] edge[30:0], one for each operation
   // first segment of the loads run whose loads go back to back
   localparam int LOADS_BATCH = 100;
+  // loads of that run with every line in place before the first
+  localparam int LOADS_BURST = 120;
 
   typedef logic [127:0] op_record_t;
   typedef logic [319:0] line_record_t;

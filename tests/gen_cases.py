@@ -87,6 +87,7 @@ class Case:
         self.next_seed = 1
         self.keep_stores = True
         self.notes = []
+        self.timed = set()
 
     # ------------------------------------------------------------------------
     # Segments and restarts
@@ -181,7 +182,18 @@ class Case:
                     if value is not None:
                         data |= value << 32 * position
             store_words.append(data << 48 | strobe << 16 | seg << 8 | flags)
-        for suffix, words in (("ops", op_words), ("lines", line_words), ("stores", store_words)):
+        timing_words = [0] * len(self.ops)
+        for seg in sorted(self.timed):
+            indices = [i for i, record in enumerate(self.ops) if record[0] == seg]
+            if not indices:
+                raise RuntimeError(f"{self.name}: timed segment {seg} holds no operations")
+            edges = queue_schedule([(self.ops[i][2], model_op(n, self.ops[i][3])) for n, i in enumerate(indices)])
+            for i, edge in zip(indices, edges):
+                timing_words[i] = 1 << 31 | (edge - edges[0])
+        files = [("ops", op_words), ("lines", line_words), ("stores", store_words)]
+        if self.timed:
+            files.append(("timing", timing_words))
+        for suffix, words in files:
             if len(words) > RECORDS:
                 raise RuntimeError(f"{self.name}.{suffix}: {len(words)} records, the bench holds {RECORDS}")
             text = [header, f"{len(words):x}"] + [f"{word:x}" for word in words]
@@ -292,6 +304,38 @@ def bench_schedule(case, segments):
     """The case's operations of some segments through the cycle model."""
     records = [(gap, word) for seg, _, gap, word in case.ops if seg in segments]
     return schedule([(gap, model_op(index, word)) for index, (gap, word) in enumerate(records)])
+
+
+def queue_schedule(records, depth=4):
+    """Handshake cycles of (gap, operation) pairs offered as the bench offers
+    them, behind the quad's operation queue of `depth` entries. op_ready is
+    registered from the fill of the cycle before, so a pop frees an entry for
+    a handshake two edges later, and a push into the last free entry drops
+    it at once. An operation is in stage 1 from the cycle that follows its
+    handshake edge."""
+    ops = [op for _, op in records]
+    sequencer = Placements(PIPES, cycle.Policy())
+    waiting = []
+    handshakes = []
+    fill = 0
+    ready = True
+    popped = False
+    while len(handshakes) < len(ops) or waiting or sequencer.busy():
+        now = sequencer.cycle
+        offered = len(handshakes)
+        push = offered < len(ops) and ready and \
+            now >= (handshakes[-1] if handshakes else -1) + 1 + records[offered][0]
+        if push:
+            waiting.append(ops[offered])
+            handshakes.append(now)
+        ready = fill != depth and not (fill == depth - 1 and push)
+        fill += int(push) - int(popped)
+        popped = bool(sequencer.step([waiting[0] if waiting else None]))
+        if popped:
+            waiting.pop(0)
+        if sequencer.cycle > 200 * len(ops) + 1000:
+            raise RuntimeError("the cycle model makes no progress")
+    return handshakes
 
 
 def live_in(ops):
@@ -407,6 +451,7 @@ def latency():
 
 # First segment of the loads that run back to back; those below stand alone.
 LOADS_BATCH = 100
+LOADS_BURST = 120
 
 
 def loads():
@@ -439,6 +484,17 @@ def loads():
             case.store(dest)
             if count:
                 case.store(dest, count=count, offset=offset)
+
+    # full loads back to back with every line in place, then their stores
+    case.seg(LOADS_BURST)
+    burst = pool[:8]
+    for dest in burst:
+        case.load(dest, kind=HASH_FP32)
+    for dest in burst:
+        case.store(dest)
+
+    case.timed.update(range(1, segment))
+    case.timed.add(LOADS_BURST)
     return case
 
 
@@ -649,6 +705,7 @@ def chaining():
                     group(lead, position, others, gap)
 
     forwarding_segment(case, 5)
+    case.timed.update(range(1, 6))
     return case
 
 
@@ -861,6 +918,7 @@ def conflicts():
 
     # back-to-back FMAs on one pipe, with reads at both ends of their windows
     window_segment(case, 9, bank + other + [1, 7, 13, 37])
+    case.timed.update(range(1, 10))
     return case
 
 
@@ -1004,6 +1062,7 @@ def special():
                           src_c=registers[(count + 2) % 3], count=count, offset=count % 8,
                           tag=rng.randrange(128)))
         case.store(dest)
+    case.timed.update(range(1, 4))
     return case
 
 
