@@ -70,8 +70,12 @@ Port                 Dir    Width  Clock   Function
 
 An operation is transferred when ``op_valid`` and ``op_ready`` are both high at
 a ``vclk`` edge. ``op_ready`` comes from a register and does not depend on
-``op_valid`` in the same cycle. Operations execute in the order they are
-accepted, and every operation behaves as if the previous one had completed.
+``op_valid`` in the same cycle. The quad queues up to four accepted
+operations. ``op_ready`` is high in a cycle when the queue held fewer than
+four operations at the edge before and that edge did not fill its last free
+entry, so an operation that leaves the queue frees an entry for a transfer
+two edges later. Operations execute in the order they are accepted, and
+every operation behaves as if the previous one had completed.
 The fields of ``op_data`` are listed below.
 
 ========  ==============  ==========================================================

@@ -575,6 +575,14 @@ at SS, so that its 50 ps hold is met by skew rather than delay cells, and its
 218 ps read gains the same time. The offset shrinks to about 38 ps at FF, so it
 is checked at both corners. ``hclk`` drives only the AHB block.
 
+The flat register skew is held at 5% of the period (62.5 ps) across the
+strip and the four lanes. The tree builder balances on estimated wires, and
+registers on lightly loaded branches far from the strip's rows, such as the
+lanes' reset stations, see the routed clock up to 40 ps before the strip's
+mean. After the first detailed route, each register more than 15 ps ahead of
+the mean gets a delay buffer at its clock pin, and the touched nets are
+routed again.
+
 Clock gates are the kit's ICG behind ``vpu_clock_gate``, with ``scan_en`` on
 the test enable. They gate each FMA pipe, the operand buffers, the write path,
 the rotator and the merge when idle.
