@@ -1,33 +1,47 @@
 name,figure,value
-lane,bench_bf16_fma_per_cycle,15.673
+lane,bench_bf16_fma_per_cycle,22.985
 lane,bench_chain_edges_per_fma,5
-lane,bench_conflict_bank_fma_per_cycle,7.273
-lane,bench_conflict_pair_fma_per_cycle,8.175
-lane,bench_conflict_phase_fma_per_cycle,7.849
-lane,bench_cycles,3415
-lane,bench_fma_per_cycle,7.784
-lane,bench_fma_pipes,2
+lane,bench_conflict_bank_fma_per_cycle,10.566
+lane,bench_conflict_pair_fma_per_cycle,11.667
+lane,bench_conflict_phase_fma_per_cycle,11.664
+lane,bench_cycles,7088
+lane,bench_first_after_link,12
+lane,bench_first_after_reset,12
+lane,bench_fma_per_cycle,11.416
+lane,bench_fma_per_cycle_half_rate,11.768
+lane,bench_fma_per_cycle_short_distance,8.21
+lane,bench_fma_pipes,3
 lane,bench_lat_bank_to_operand,1
 lane,bench_lat_credit_to_store_valid,3
 lane,bench_lat_fma_forward,5
-lane,bench_lat_fma_store_path,22
+lane,bench_lat_fma_store_path,26
 lane,bench_lat_load_store_path,18
 lane,bench_lat_load_store_worst,18
-lane,bench_lat_load_to_bank_write,4
+lane,bench_lat_load_to_bank_write,6
 lane,bench_lat_store_path,13
+lane,bench_load_lines_per_cycle,0.952
+lane,bench_load_lines_per_cycle_bf16,0.955
+lane,bench_load_lines_per_cycle_half_rate,0.49
+lane,bench_load_lines_per_cycle_short_distance,0.648
 lane,bench_stall_cycles,104
-lane,cell_area_um2,2940.26
-lane,core_area_um2,8727
-lane,die_area_um2,8946.29
+lane,bench_store_lines_per_cycle,0.951
+lane,bench_store_lines_per_cycle_bf16,0.957
+lane,bench_store_lines_per_cycle_half_rate,0.489
+lane,bench_store_lines_per_cycle_short_distance,0.732
+lane,bench_workload_from_ns,599.375
+lane,bench_workload_to_ns,5136.88
+lane,cell_area_um2,5466.58
+lane,core_area_um2,12789.6
+lane,die_area_um2,13040.4
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.00857
+lane,hold_slack_ns,0.007809
 lane,period_ns,1.25
-lane,power_mw,55.731
-lane,setup_slack_ns,0.039835
-lane,synth_cells,16810
-lane,timed_endpoints,14494
-lane,wire_length_um,192229
+lane,power_mw,62.9143
+lane,setup_slack_ns,0.039337
+lane,synth_cells,29409
+lane,timed_endpoints,28022
+lane,wire_length_um,324400
 quad,bench_bf16_fma_per_cycle,15.673
 quad,bench_chain_edges_per_fma,5
 quad,bench_conflict_bank_fma_per_cycle,7.273
