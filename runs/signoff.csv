@@ -42,34 +42,48 @@ lane,setup_slack_ns,0.039337
 lane,synth_cells,29409
 lane,timed_endpoints,28022
 lane,wire_length_um,324400
-quad,bench_bf16_fma_per_cycle,15.673
+quad,bench_bf16_fma_per_cycle,22.985
 quad,bench_chain_edges_per_fma,5
-quad,bench_conflict_bank_fma_per_cycle,7.273
-quad,bench_conflict_pair_fma_per_cycle,8.175
-quad,bench_conflict_phase_fma_per_cycle,7.849
-quad,bench_cycles,3415
-quad,bench_fma_per_cycle,7.784
-quad,bench_fma_pipes,2
+quad,bench_conflict_bank_fma_per_cycle,10.566
+quad,bench_conflict_pair_fma_per_cycle,11.667
+quad,bench_conflict_phase_fma_per_cycle,11.664
+quad,bench_cycles,7088
+quad,bench_first_after_link,12
+quad,bench_first_after_reset,12
+quad,bench_fma_per_cycle,11.416
+quad,bench_fma_per_cycle_half_rate,11.768
+quad,bench_fma_per_cycle_short_distance,8.21
+quad,bench_fma_pipes,3
 quad,bench_lat_bank_to_operand,1
 quad,bench_lat_credit_to_store_valid,3
 quad,bench_lat_fma_forward,5
-quad,bench_lat_fma_store_path,22
+quad,bench_lat_fma_store_path,26
 quad,bench_lat_load_store_path,18
 quad,bench_lat_load_store_worst,18
-quad,bench_lat_load_to_bank_write,4
+quad,bench_lat_load_to_bank_write,6
 quad,bench_lat_store_path,13
+quad,bench_load_lines_per_cycle,0.952
+quad,bench_load_lines_per_cycle_bf16,0.955
+quad,bench_load_lines_per_cycle_half_rate,0.49
+quad,bench_load_lines_per_cycle_short_distance,0.648
 quad,bench_stall_cycles,104
-quad,cell_area_um2,4559.63
-quad,core_area_um2,53149.9
-quad,die_area_um2,53423.7
-quad,excepted_endpoints,10520
+quad,bench_store_lines_per_cycle,0.951
+quad,bench_store_lines_per_cycle_bf16,0.957
+quad,bench_store_lines_per_cycle_half_rate,0.489
+quad,bench_store_lines_per_cycle_short_distance,0.732
+quad,bench_workload_from_ns,599.375
+quad,bench_workload_to_ns,5136.88
+quad,cell_area_um2,7652.68
+quad,core_area_um2,75442.8
+quad,die_area_um2,75797.6
+quad,excepted_endpoints,16498
 quad,exceptions,9
-quad,hold_slack_ns,0.009933
+quad,hold_slack_ns,0.010304
 quad,max_delays_ns,13.25
 quad,period_ns,1.25
-quad,power_mw,280.749
-quad,setup_slack_ns,0.05044
-quad,sustained_fma_margin,0.784
-quad,synth_cells,23716
-quad,timed_endpoints,22902
-quad,wire_length_um,234656
+quad,power_mw,320.709
+quad,setup_slack_ns,0.028163
+quad,sustained_fma_margin,0.416
+quad,synth_cells,40561
+quad,timed_endpoints,35520
+quad,wire_length_um,393619
