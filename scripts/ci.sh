@@ -5,9 +5,6 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
 
 step() {
   local name=$1
@@ -15,11 +12,8 @@ step() {
   local log=build/ci/$name.log
   local start=$(date +%s)
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
     echo "pass $name ($(( $(date +%s) - start )) s)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
     echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
     tail -15 "$log" | sed 's/^/    /'
   fi
@@ -39,38 +33,58 @@ signoff_step() {
 }
 
 # ============================================================================
-# Specification's limits and models
+# Steps, in three groups that run side by side
 # ============================================================================
 
-step lock            signoff lock
-step model           python3 -m unittest model/test_model.py
-step unit            scripts/unit_tests.sh -j 4 -o build/ci/unit
-step lane-latencies  scripts/lane_latencies.sh -j 4 -o build/ci/lanes
+# Function checks and the layout flow share no files, so each group keeps
+# its own order and the groups run at once. Thread counts are fixed, so that
+# runs repeat, and add up to about 16. The quad's mutant check takes over
+# half an hour, so it runs in the whole sign-off only.
+function_group() {
+  step lock            signoff lock
+  step model           python3 -m unittest model/test_model.py
+  step function-quad   signoff_step build/ci/function-quad signoff/quad.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff/quad
+}
+
+bench_group() {
+  step unit            scripts/unit_tests.sh -j 2 -o build/ci/unit
+  step lane-latencies  scripts/lane_latencies.sh -j 2 -o build/ci/lanes
+  step function-lane   signoff_step build/ci/function-lane signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/lane
+}
+
+# Flow through placement, equivalence, floorplan targets, and the sign-off
+# command's early check of constraints and taps at both levels
+flow_group() {
+  step place-lane      make place-lane THREADS=4
+  step equiv-lane      make equiv-lane THREADS=4
+  step floorplan-lane  make check-floorplan-lane
+  step place-quad      make place-quad THREADS=4
+  step floorplan-quad  make check-floorplan-quad
+  step early-lane      signoff_step build/ci/early-lane signoff/lane.toml --early build/lane/placed.def -j 4 --out build/ci/signoff/lane.early
+  step early-quad      signoff_step build/ci/early-quad signoff/quad.toml --early build/quad/placed.def -j 4 --out build/ci/signoff/quad.early
+}
+
+function_group > build/ci/function_group.txt 2>&1 &
+function_pid=$!
+bench_group > build/ci/bench_group.txt 2>&1 &
+bench_pid=$!
+flow_group > build/ci/flow_group.txt 2>&1 &
+flow_pid=$!
+wait $function_pid $bench_pid $flow_pid
 
 # ============================================================================
-# Function at both levels
+# Summary
 # ============================================================================
 
-step function-lane   signoff_step build/ci/function-lane signoff/lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/lane
-step function-quad   signoff_step build/ci/function-quad signoff/quad.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff/quad
-
-# ============================================================================
-# Flow through placement, equivalence and floorplan targets
-# ============================================================================
-
-step place-lane      make place-lane
-step equiv-lane      make equiv-lane
-step floorplan-lane  make check-floorplan-lane
-step place-quad      make place-quad
-step floorplan-quad  make check-floorplan-quad
-
-# ============================================================================
-# Constraints and taps of every level
-# ============================================================================
-
-step early-lane      signoff_step build/ci/early-lane signoff/lane.toml --early build/lane/placed.def -j 8 --out build/ci/signoff/lane.early
-step early-quad      signoff_step build/ci/early-quad signoff/quad.toml --early build/quad/placed.def -j 8 --out build/ci/signoff/quad.early
-
+cat build/ci/function_group.txt build/ci/bench_group.txt build/ci/flow_group.txt
+passed=$(grep -c '^pass ' build/ci/*_group.txt | awk -F: '{sum += $2} END {print sum}')
+failed=$(grep -c '^FAIL ' build/ci/*_group.txt | awk -F: '{sum += $2} END {print sum}')
+failures=$(grep -h '^FAIL ' build/ci/*_group.txt | awk '{printf " %s", $2}')
+expected=13
+if [ $((passed + failed)) -ne $expected ]; then
+  echo "FAIL: $((passed + failed)) of $expected steps reported"
+  failed=$((failed + 1))
+fi
 [ -z "$failures" ] || echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
