@@ -37,6 +37,10 @@ r13    f5f0b59     lane    routed, GDS      +22.4     0           +5.1 FF   0   
 r13    f5f0b59     quad    routed, GDS      +20.5     0           +11.0 FF  0         0      7,665.3          north channel blockage, 8 gcells
 r14    f5f0b59     lane    sign-off         +36.1     0           +11.4 FF  0         0      5,476.0          control mutants 55%, not signed off
 r14    b9bbc1a     quad    sign-off         +34.6     0           +10.7 FF  0         ..     7,665.3          gatesim, rtl, mutants fail
+r15    a164a75     lane    routed, GDS      +23.5     0           +6.4 FF   0         ..     5,466.6          three scan chains of 2,098 flops
+r15    a164a75     quad    routed, GDS      +14.5     0           +11.4 FF  0         ..     7,652.7          early sinks delayed, flat skew 42.8 ps
+r16    59a8c20     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0         0      5,466.6          port bench, control mutants 80%
+r16    bbb616c     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  0         0      7,652.7          quad signed off at three pipes
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the
