@@ -445,19 +445,19 @@ inputs of lane 3) are tied at the top.
 The buses crossing a partition boundary are listed below with their worst
 slack from flat timing of the routed quad with each lane's netlist and
 extracted parasitics (own flat timing script on the netlists and parasitics
-of the sign-off runs r14 of both levels), setup at SS and hold at FF in
+of the sign-off runs r16 of both levels), setup at SS and hold at FF in
 functional mode, the worst over the four lanes.
 
 =========  ===================  =====  ======  =============  =======================  =========  ========
 Bus        Direction            Width  Layers  Stations       Feedthrough slots        Setup, ps  Hold, ps
 =========  ===================  =====  ======  =============  =======================  =========  ========
-``cmd_``   strip to every lane  223    M4, M6  strip, lane    whole word, every lane   +374.0     +68.8
-``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +398.5     +76.2
+``cmd_``   strip to every lane  223    M4, M6  strip, lane    whole word, every lane   +376.1     +54.3
+``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +528.5     +61.2
                                                               lane 1 slots 2 to 3,
                                                               lane 2 slot 3
-``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +413.8     +32.1
-``scan_``  north channel        5      M5      none           none                     +241.7     +44.2
-``rst_n``  strip to lanes       1      M5      one a lane     none                     +773.8     +75.0
+``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +582.2     +50.5
+``scan_``  north channel        7      M5      none           none                     +262.4     +51.6
+``rst_n``  strip to lanes       1      M5      one a lane     none                     +797.9     +62.7
 ``vclk``   north channel        1      M5      none           none                     ..         ..
 =========  ===================  =====  ======  =============  =======================  =========  ========
 
@@ -533,11 +533,14 @@ carry only power.
 9.1 Outline at RTL freeze
 -------------------------
 
-The outline is derived from the synthesis of the frozen RTL at SS (29,406
-cells in the lane, 40,569 in the top besides the lanes, run record r13) at a
-starting utilization of 56% per partition. The area counts standard cells and
-memories, with every flop counted as the scan flop that replaces it. The
-width is the area over 0.56 and over the height, rounded up to a step of
+The outline is derived from the synthesis of the RTL at SS (29,406 cells in
+the lane, 40,569 in the top besides the lanes, run record r13) at a starting
+utilization of 56% per partition. Three RTL changes followed (a reset guard of
+the lanes' checks, the sequencer's register shapes and a third scan chain per
+lane, run records r14 and r15). The synthesis of the frozen RTL gives 29,417
+and 40,573 cells, which leave the outline as it is. The area counts standard
+cells and memories, with every flop counted as the scan flop that replaces it.
+The width is the area over 0.56 and over the height, rounded up to a step of
 1.08 um. Tap cells are left out of the area and give about one more point.
 
 The table gives each partition's derivation.
@@ -665,16 +668,17 @@ mainly in the sequencer's tables and the 256-bit registers of the load and
 store paths, so its planned size was corrected to 24,000 and the quad to
 about 144,000.
 
-The first syntheses at three pipes with the whole-slice buffers gave the
-counts below (run records r12 and r13).
+The synthesis of the frozen RTL at three pipes with the whole-slice buffers
+gives the counts below (run record r15; the first, in r12 and r13, gave
+29,406 and 40,569 cells).
 
 ========================  ===========  ===========  ============================================
 Level                     Planned      Synthesized  Note
 ========================  ===========  ===========  ============================================
-Lane                      30,000       29,406       6,294 registers, 8 memories besides
-Top (strip)               24,000       40,569       7,884 registers; 62,896 with the first
+Lane                      30,000       29,417       6,294 registers, 8 memories besides
+Top (strip)               24,000       40,573       7,884 registers; 62,896 with the first
                                                     sequencer, whose placement missed the clock
-Quad                      144,000      158,193      top plus four lanes
+Quad                      144,000      158,241      top plus four lanes
 ========================  ===========  ===========  ============================================
 
 The strip is larger than planned because the sequencer's three reservation
