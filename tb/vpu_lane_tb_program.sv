@@ -12,9 +12,12 @@ package vpu_lane_tb_program;
   // ==========================================================================
 
   // Commands are placed up to CYCLES, and model arrays run a few cycles on.
-  localparam int CYCLES  = 3200;
-  localparam int HORIZON = CYCLES + 16;
-  localparam int NEVER   = -1000;
+  // The random run draws no new work from RANDOM_END on, which leaves room
+  // for the cases that every run ends with.
+  localparam int CYCLES     = 3600;
+  localparam int RANDOM_END = 2800;
+  localparam int HORIZON    = CYCLES + 16;
+  localparam int NEVER      = -1000;
 
   // After a reset, stale command fields name this register, and it is
   // loaded first, so that a write from before the reset lands on it.
@@ -1085,6 +1088,11 @@ package vpu_lane_tb_program;
         operation.slip_choice = (n / 3) % 3;
         operation.place       = (n % 4 == 0) ? PLACE_EARLY : PLACE_LATE;
         job = place_fma(operation, at);
+
+        // A source can be an earlier result whose write is still far off.
+        if (job < 0) begin
+          job = place_fma(operation, at, 400);
+        end
         if (job < 0) begin
           bench_error($sformatf("directed FMA %0d not placed", n));
         end
@@ -1259,7 +1267,7 @@ package vpu_lane_tb_program;
     function int program_random(input int start);
       int at;
       at = load_batch(start, 12, 30, 1);
-      while (at < CYCLES - 400) begin
+      while (at < RANDOM_END) begin
         int choice;
         choice = pick(0, 99);
         if (choice < 60) begin
@@ -1285,13 +1293,116 @@ package vpu_lane_tb_program;
             mixed  = chance(50);
             void'(store_register(s, at - back, -1, spread, place, mixed));
           end
-        end else if (choice < 93 && at < CYCLES - 600) begin
+        end else if (choice < 93 && at < RANDOM_END - 200) begin
           at = pulse_reset(at + 8, pick(1, 6));
         end else begin
           at = store_unobserved(at, chance(50));
         end
       end
       at = store_unobserved(at + 8, 1'b1);
+      return at;
+    endfunction
+
+    // ========================================================================
+    // Cases for every seed
+    // ========================================================================
+
+    function bit known_sources(inout fma_t operation);
+      for (int i = 0; i < 3; i++) begin
+        int r;
+        r = known_register(operation.dest);
+        if (r < 0) begin
+          return 1'b0;
+        end
+        operation.source[i] = bank_source(r);
+      end
+      return 1'b1;
+    endfunction
+
+    // Random placement misses a few coverage points on some seeds, so each
+    // run ends with them, every case retried until its count moves. The
+    // cases draw from a stream of their own, which leaves every earlier and
+    // later draw of the seed as it was.
+    function int place_certain_cases(input int start);
+      logic [63:0] main_state;
+      int          at;
+      int          reached;
+      main_state   = random_state;
+      random_state = main_state ^ 64'hA076_1D64_78BD_642F;
+      void'(random32());
+      at = start;
+
+      // every slip on every pipe
+      for (int p = 0; p < FMA_PIPES; p++) begin
+        for (int d = 0; d < 3; d++) begin
+          reached = cover_slip[p][d];
+          for (int attempt = 0; attempt < 8 && cover_slip[p][d] == reached; attempt++) begin
+            fma_t operation;
+            operation = new_fma(p, next_dest());
+            if (!known_sources(operation)) begin
+              break;
+            end
+            operation.flags       = 4'(random32());
+            operation.slip_choice = d;
+            void'(place_fma(operation, (pipe_free[p] > at) ? pipe_free[p] : at, 60));
+            at += 2;
+          end
+        end
+      end
+
+      // every idle gap before and after an element on every pipe
+      for (int p = 0; p < FMA_PIPES; p++) begin
+        for (int g = 0; g <= 4; g++) begin
+          int reached_after;
+          reached       = cover_gap_before[p][g];
+          reached_after = cover_gap_after[p][g];
+          for (int attempt = 0;
+               attempt < 8 && (cover_gap_before[p][g] == reached || cover_gap_after[p][g] == reached_after);
+               attempt++) begin
+            fma_t operation;
+            operation = new_fma(p, next_dest());
+            if (!known_sources(operation)) begin
+              break;
+            end
+            operation.flags         = 4'(random32());
+            operation.element_flags = 1'b1;
+            operation.gap_low       = g;
+            operation.gap_high      = g;
+            void'(place_fma(operation, (pipe_free[p] > at) ? pipe_free[p] : at, 60));
+            at += 2;
+          end
+        end
+      end
+
+      // A register stored, then written from the cycle after its last read.
+      // The store waits for the pipe, so that the write, not the pipe, sets
+      // the first start.
+      reached = cover_tight_write;
+      for (int attempt = 0; attempt < 8 && cover_tight_write == reached; attempt++) begin
+        fma_t operation;
+        int   pipe;
+        int   target;
+        int   earliest;
+        int   taken;
+        pipe   = attempt % FMA_PIPES;
+        target = known_register();
+        if (target < 0) begin
+          break;
+        end
+        earliest  = (pipe_free[pipe] + 12 > at) ? pipe_free[pipe] + 12 : at;
+        taken     = store_register(target, earliest, -1, 0, PLACE_LATE);
+        operation = new_fma(pipe, target);
+        if (!known_sources(operation)) begin
+          break;
+        end
+        operation.flags = 4'(random32());
+        operation.place = PLACE_EARLY;
+        void'(place_fma(operation, taken - 12, 40));
+        at = taken + 3;
+      end
+
+      at = store_unobserved(at + 8, 1'b0);
+      random_state = main_state;
       return at;
     endfunction
 
@@ -1650,8 +1761,8 @@ package vpu_lane_tb_program;
     // Whole program
     // ========================================================================
 
-    // Reset at the start, the named test's program, idle fields, then the
-    // model's expectations and the coverage checks.
+    // Reset at the start, the named test's program and the cases for every
+    // seed, idle fields, then the model's expectations and the coverage checks.
     function int build(input string name, input int seed);
       int at;
       test         = name;
@@ -1716,6 +1827,7 @@ package vpu_lane_tb_program;
           at = 0;
         end
       endcase
+      at = place_certain_cases(at);
       if (at >= CYCLES - 12) begin
         bench_error($sformatf("program ends at cycle %0d, past %0d", at, CYCLES - 12));
       end
