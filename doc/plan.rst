@@ -695,7 +695,12 @@ behaviour) and a cycle model of the sequencer and banks come before the RTL of
 the units they cover. The self-checking top-level testbench is written from
 this specification by another author than the RTL's and runs at most twelve
 runs, listed in the testbench's own description. The lane is tested where it
-stands, in all four copies. Sign-off runs ``lane`` and then ``quad`` in both
+stands, in all four copies. A second bench drives one lane at its ports with
+command words that follow section 4.2 but that the sequencer never sends
+(idle gaps between elements, words out of order, reset pulses with work in
+flight), and checks every store word and feedthrough against its own model
+of the lane. It runs four short runs in the lane's sign-off as an extra bench,
+which counts for the mutant checks but not at a release. Sign-off runs ``lane`` and then ``quad`` in both
 modes at SS and FF. Flat timing across both levels, the scan shift
 simulation, the four-state reset simulation and the targets that the sign-off
 command does not measure are the project's own scripts.
