@@ -37,6 +37,12 @@ Power, workload window                 ..               62.8 mW          62.9 mW
 Cells, synthesis                       60,000           29,398           29,409
 =====================================  ===============  ===============  ===============
 
+The port bench's generator was then changed so that every run reaches its
+coverage points on every seed (commit c2f2c69; the gaps run had missed one
+on seeds 9 to 12). The lane's whole run at commit c03ffdc passed all 27
+checks again in 9.5 minutes, with the same figures and the same mutants
+caught, and ``runs/signoff.csv`` did not change.
+
 The worst setup path runs inside pipe 2's multiplier, from the first
 execute stage's significand to the product register. The worst hold path at
 FF runs from pipe 0's result register into the scan input of an operand
