@@ -31,3 +31,12 @@ name           = ["vclk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 92.88 x 140.40 um, from the frozen RTL at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 13041.0

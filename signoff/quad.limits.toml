@@ -87,3 +87,13 @@ load_ff   = 4.0
 figure = "sustained_fma_margin"
 value  = "bench_fma_per_cycle - (4 * bench_fma_pipes - 1)"
 min    = 0.0
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 508.57 x 149.04 um: the strip and four lanes at 56% starting utilization,
+# with their channels
+[[goal]]
+figure = "die_area_um2"
+max    = 75798.0
