@@ -172,6 +172,79 @@ $(VIEWS)/vpu_lane_%.lib: $(LANE)/8_route.odb $(LANE)/stamps/views
 $(VIEWS)/vpu_lane.lef $(VIEWS)/vpu_lane.v $(VIEWS)/vpu_lane.spef: $(VIEWS)/vpu_lane_SS.lib ;
 
 # ============================================================================
+# Hand-off views of the quad
+# ============================================================================
+
+# The quad's views are written as the lane's are, one session a corner, with
+# the lanes read through their own views at that corner. The slow session
+# also writes the abstract and the netlist, and each mode's constraints come
+# from a session of their own at SS.
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_LANE  := vpu_lane.lef vpu_lane_SS.lib vpu_lane_TT.lib vpu_lane_FF.lib vpu_lane.v vpu_lane.spef
+HANDOFF_FILES := vpu_quad.gds vpu_quad.lef vpu_quad_SS.lib vpu_quad_TT.lib vpu_quad_FF.lib vpu_quad.v vpu_lane.v \
+                 vpu_quad_SS.spef vpu_quad_FF.spef vpu_lane_SS.spef vpu_lane_FF.spef \
+                 vpu_quad_func.sdc vpu_quad_shift.sdc $(addprefix lane/,$(HANDOFF_LANE))
+
+.PHONY: handoff read-back read-back-negative
+
+handoff: $(HANDOFF)/MANIFEST
+
+$(QUAD)/stamps/handoff: flow/handoff.tcl flow/common.tcl tools/layout_options.tcl flow/quad/settings.tcl \
+                        constraints/quad.sdc constraints/quad_func.sdc constraints/quad_shift.sdc FORCE ; $(stamp)
+$(LANE)/stamps/handoff: flow/handoff.tcl flow/common.tcl tools/layout_options.tcl flow/lane/settings.tcl \
+                        constraints/lane.sdc constraints/lane_func.sdc FORCE ; $(stamp)
+
+# handoff_session LEVEL NAME VARIABLES
+define handoff_session
+	@mkdir -p $(HANDOFF)
+	$(call timed,$(BUILD)/$(1)/logs/handoff_$(2),$(call layout,$(1),$(BUILD)/$(1),flow/handoff.tcl,$(BUILD)/$(1)/logs/handoff_$(2).log,LANE_VIEWS='$(VIEWS)' FLOW_HANDOFF='$(HANDOFF)' $(3)))
+endef
+
+$(HANDOFF)/vpu_quad_SS.lib: HANDOFF_WRITES := liberty spef netlist abstract
+$(HANDOFF)/vpu_quad_TT.lib: HANDOFF_WRITES := liberty
+$(HANDOFF)/vpu_quad_FF.lib: HANDOFF_WRITES := liberty spef
+
+$(HANDOFF)/vpu_quad_%.lib: $(QUAD)/8_route.odb $(QUAD)/stamps/handoff $(QUAD)/stamps/lane_views
+	$(call handoff_session,quad,$*,FLOW_CORNER=$* FLOW_WRITES='$(HANDOFF_WRITES)')
+
+$(HANDOFF)/vpu_quad_SS.spef $(HANDOFF)/vpu_quad.v $(HANDOFF)/vpu_quad.lef: $(HANDOFF)/vpu_quad_SS.lib ;
+$(HANDOFF)/vpu_quad_FF.spef: $(HANDOFF)/vpu_quad_FF.lib ;
+
+$(HANDOFF)/vpu_quad_%.sdc: $(QUAD)/8_route.odb $(QUAD)/stamps/handoff $(QUAD)/stamps/lane_views
+	$(call handoff_session,quad,$*,FLOW_CORNER=SS FLOW_MODE=$* FLOW_WRITES=sdc)
+
+$(HANDOFF)/vpu_lane_%.spef: $(LANE)/8_route.odb $(LANE)/stamps/handoff
+	$(call handoff_session,lane,$*,FLOW_CORNER=$* FLOW_WRITES=spef)
+
+$(HANDOFF)/vpu_quad.gds: $(QUAD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/vpu_lane.v: $(VIEWS)/vpu_lane.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lane/%: $(VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The list is written only once the views read back clean.
+$(HANDOFF)/MANIFEST: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) scripts/read_back.py constraints/quad.sdc
+	@$(MAKE) --no-print-directory read-back
+	@cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
+	  printf '%-22s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	done > MANIFEST.new && mv MANIFEST.new MANIFEST
+	@cat $@
+
+# The views as an integrator reads them. The negative run breaks copies of
+# them and passes only if each break is caught.
+read-back:
+	@BUILD='$(BUILD)' python3 scripts/read_back.py --views $(HANDOFF)
+
+read-back-negative:
+	@BUILD='$(BUILD)' python3 scripts/read_back.py --views $(HANDOFF) --negative $(BUILD)/read_back_negative
+
+# ============================================================================
 # Layout pictures
 # ============================================================================
 
@@ -296,11 +369,17 @@ own-checks:
 # Sign-off of both levels, outside continuous integration
 # ============================================================================
 
-# The lane first, since the quad's levels check reads the lane's report.
+# The lane first, since the quad's levels check reads the lane's report. A
+# release run holds both levels to the release bars, at which nothing may
+# stand in signoff/pending and only each level's own bench counts.
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_FLAGS ?= --release
+
 .PHONY: signoff
 signoff: final-lane final-quad
 	status=0; \
-	signoff run signoff/lane.toml -j 10 || status=1; \
-	signoff run signoff/quad.toml -j 10 || status=1; \
+	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
