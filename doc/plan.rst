@@ -624,11 +624,20 @@ straps of 0.544 um every 2.7 um over the whole quad, joining the lanes' M6
 pins, and an M8 and M9 mesh of 2 um straps every 10 um. M7 takes no wider
 strap, since the kit allows M7 widths up to 0.544 um only (rule M7.W.2). The quad is fed from a bump
 array at 50 um pitch for each rail, with 16 um pads. Every bump row holds
-both rails, each VSS bump on the VSS strap nearest to 25 um east of a VDD
-bump, and every bump is centred on one of its rail's M9 straps. The analysis sources each rail at
+both rails, each VSS bump 26.4 um east of a VDD bump and one more VSS bump
+at the west edge, and every bump is centred on one of its rail's M9 straps. The analysis sources each rail at
 five points on that strap across the pad's footprint
 (``signoff/quad_power.toml``, written by ``scripts/bump_sources.py`` from the
 final DEF). Each memory is counted at 1.5 mW.
+
+The drop analysis feeds each lane at the middle of its M6 pins, so a lane's
+90 mA rise to M7 along one vertical line, and the rail whose bump column
+stands nearer that line drops less. The VDD columns stand at x 25.87 um and
+every 50 um, over the memory columns of the west band, and the VSS columns at
+x 2.27 um and every 50 um. A lane's middle is then 14 to 17 um from a VDD
+column and 6 to 10 um from a VSS column. With the first VDD column on the
+first VDD strap (x 5.87 um), VDD stood within 6 um of every lane's middle and
+VSS 20 to 24 um away, and the drop read 1.44% on VDD and 2.43% on VSS.
 
 The first grids had M5 straps every 5.4 um and, at the top, M8 and M9 straps
 every 25 um with VSS bumps in two rows only. The lane then dropped 0.70% and
