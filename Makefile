@@ -323,7 +323,7 @@ BENCH_LOGS      ?=
 CHECKS          := $(BUILD)/checks
 CELL_MODELS     := $(CHECKS)/models/asap7_cells.v
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-OWN_CHECKS      := scan-shift reset-x flat-timing lane-latencies targets
+OWN_CHECKS      := scan-shift reset-x flat-timing lane-latencies targets lane-workload-check
 
 export LANE_NETLIST QUAD_NETLIST LANE_DEF QUAD_DEF LANE_SPEF_SS LANE_SPEF_FF QUAD_SPEF_SS QUAD_SPEF_FF BENCH_LOGS
 
@@ -357,12 +357,25 @@ lane-latencies:
 targets:
 	@$(CHECK_SETTINGS) python3 scripts/targets.py
 
+# Lane 0's port traffic in the quad bench's workload run, which the lane's
+# port bench replays. The check regenerates the case files into build and
+# compares them with the committed ones.
+.PHONY: lane-workload lane-workload-check
+
+lane-workload:
+	@$(CHECK_SETTINGS) python3 tests/gen_lane_workload.py --work $(CHECKS)/lane_workload/record
+
+lane-workload-check:
+	@mkdir -p $(CHECKS); $(CHECK_SETTINGS) python3 tests/gen_lane_workload.py --work $(CHECKS)/lane_workload/record \
+	  --out $(CHECKS)/lane_workload/cases --compare tests/cases > $(CHECKS)/lane_workload.txt 2>&1; \
+	status=$$?; cat $(CHECKS)/lane_workload.txt; exit $$status
+
 # Every check runs, and the target fails if any of them does.
 own-checks:
 	@mkdir -p $(CHECKS); status=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 || status=1; done; \
 	grep -h '^\(PASS\|FAIL\):' $(CHECKS)/scan_shift.txt $(CHECKS)/reset_x.txt $(CHECKS)/flat_timing.txt \
-	  $(CHECKS)/lane_latencies.txt $(CHECKS)/targets.txt | tee $(CHECKS)/own_checks.txt; \
+	  $(CHECKS)/lane_latencies.txt $(CHECKS)/targets.txt $(CHECKS)/lane_workload.txt | tee $(CHECKS)/own_checks.txt; \
 	exit $$status
 
 # ============================================================================

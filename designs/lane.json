@@ -26,53 +26,23 @@
     "sync": true
   },
   "bench": {
-    "top": "vpu_quad_tb",
+    "top": "vpu_lane_tb_ports",
     "files": [
-      "rtl/vpu_ahb_regs.sv",
-      "rtl/vpu_ahb_slave.sv",
-      "rtl/vpu_ahb_vclk_regs.sv",
-      "rtl/vpu_load_path.sv",
-      "rtl/vpu_load_rotator.sv",
-      "rtl/vpu_load_rows.sv",
-      "rtl/vpu_op_input.sv",
-      "rtl/vpu_quad.sv",
-      "rtl/vpu_reset_sync.sv",
-      "rtl/vpu_seq.sv",
-      "rtl/vpu_seq_load.sv",
-      "rtl/vpu_seq_lookup.sv",
-      "rtl/vpu_seq_pipe.sv",
-      "rtl/vpu_seq_place.sv",
-      "rtl/vpu_seq_store.sv",
-      "rtl/vpu_seq_table.sv",
-      "rtl/vpu_store_merge.sv",
-      "rtl/vpu_store_path.sv",
-      "rtl/vpu_strobe_queue.sv",
-      "rtl/vpu_sync.sv",
-      "tb/vpu_tb_pkg.sv",
-      "tb/vpu_tb_ops.sv",
-      "tb/vpu_tb_cache.sv",
-      "tb/vpu_tb_ahb.sv",
-      "tb/vpu_quad_tb.sv"
+      "tb/vpu_lane_tb_fma.sv",
+      "tb/vpu_lane_tb_program.sv",
+      "tb/vpu_lane_tb_ports.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=bf16",
-      "+test=latency",
-      "+test=loads",
-      "+test=stores",
-      "+test=link",
-      "+test=chaining",
-      "+test=conflicts",
-      "+test=special",
-      "+test=ahb",
+      "+test=directed",
+      "+test=gaps",
       "+test=resets",
-      "+test=random"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -703,13 +703,22 @@ A Python reference model (bit-exact arithmetic and the quad's architectural
 behaviour) and a cycle model of the sequencer and banks come before the RTL of
 the units they cover. The self-checking top-level testbench is written from
 this specification by another author than the RTL's and runs at most twelve
-runs, listed in the testbench's own description. The lane is tested where it
-stands, in all four copies. A second bench drives one lane at its ports with
+runs, listed in the testbench's own description. The lane is tested there
+where it stands, in all four copies.
+
+The lane's own testbench drives one lane at its ports. Four of its runs send
 command words that follow section 4.2 but that the sequencer never sends
 (idle gaps between elements, words out of order, reset pulses with work in
-flight), and checks every store word and feedthrough against its own model
-of the lane. It runs four short runs in the lane's sign-off as an extra bench,
-which counts for the mutant checks but not at a release. Sign-off runs ``lane`` and then ``quad`` in both
-modes at SS and FF. Flat timing across both levels, the scan shift
-simulation, the four-state reset simulation and the targets that the sign-off
-command does not measure are the project's own scripts.
+flight), and check every store word and feedthrough against the bench's own
+model of the lane. Its workload run replays the inputs of lane 0 in the
+top-level testbench's workload run, cycle by cycle, and compares every
+feedthrough and every known word of the store station with the recorded
+ones. The trace is recorded by a wrapper of the top-level testbench and
+converted by a generator, both committed with it, and a check regenerates it
+and compares it with the committed files. The lane's power activity is taken
+from this run, over the same target kernel as at the quad.
+
+Sign-off runs ``lane`` and then ``quad`` in both modes at SS and FF. Flat
+timing across both levels, the scan shift simulation, the four-state reset
+simulation and the targets that the sign-off command does not measure are the
+project's own scripts.

@@ -286,10 +286,11 @@ for level in ('lane', 'quad'):
 
 report.say('')
 report.say('Fixed latencies')
+# The lane's own bench drives one lane at its ports and prints no latencies,
+# so only the quad bench's logs are read.
 given = os.environ.get('BENCH_LOGS', '').strip()
-candidates = [Path(given)] if given else [BUILD / 'checks' / 'lanes'] + \
-                                         [BUILD / 'signoff' / name / 'bench' for name in ('quad', 'lane')] + \
-                                         [BUILD / 'ci' / 'signoff' / name / 'bench' for name in ('quad', 'lane')]
+candidates = [Path(given)] if given else [BUILD / 'checks' / 'lanes', BUILD / 'signoff' / 'quad' / 'bench',
+                                          BUILD / 'ci' / 'signoff' / 'quad' / 'bench']
 folders = [path for path in candidates if list(path.glob('run.*.log'))]
 if not folders:
     report.not_run('latencies', f"no bench logs in {', '.join(map(str, candidates))}")

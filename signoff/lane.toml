@@ -15,16 +15,6 @@ name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
 # ----------------------------------------------------------------------------
-# Port-level bench of the lane
-# ----------------------------------------------------------------------------
-
-# Reaches the command combinations that the quad's sequencer never sends
-[[extra_bench]]
-top      = "vpu_lane_tb_ports"
-files    = ["tb/vpu_lane_tb_fma.sv", "tb/vpu_lane_tb_program.sv", "tb/vpu_lane_tb_ports.sv"]
-plusargs = ["+test=directed", "+test=gaps", "+test=resets", "+test=random +seed=3"]
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

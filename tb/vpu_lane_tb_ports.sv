@@ -140,6 +140,89 @@ module vpu_lane_tb_ports;
   endtask
 
   // ==========================================================================
+  // Replay of lane 0 in the quad's workload run
+  // ==========================================================================
+
+  // Each trace row holds the inputs of one falling edge and the store
+  // station seen there, or no station where it was still unknown.
+  localparam int TRACE_ROWS = 8192;
+  localparam int TRACE_W    = 744;
+  localparam int ROW_CMD    = 512;
+  localparam int ROW_LD     = 256;
+  localparam int ROW_ST     = WORD_W;
+
+  logic [TRACE_W-1:0] trace  [TRACE_ROWS];
+  logic [31:0]        window [3];
+  int                 starts = 0;
+
+  // Inputs change at the falling edge as in the quad. All outputs are
+  // judged a quarter period later, before the next rising edge.
+  task automatic replay_workload();
+    int rows;
+    int first;
+    int last;
+
+    $readmemh("tests/cases/lane_workload.trace.hex", trace);
+    $readmemh("tests/cases/lane_workload.window.hex", window);
+    rows  = int'(window[0]);
+    first = int'(window[1]);
+    last  = int'(window[2]);
+    if (rows < 1 || rows > TRACE_ROWS || first < 1 || last <= first || last >= rows) begin
+      errors++;
+      $display("ERROR: lane_workload.window.hex gives %0d rows and the kernel from edge %0d to %0d", rows, first, last);
+      return;
+    end
+    $display("# run workload: %0d rows of lane 0 in the quad's workload run, target kernel from edge %0d to %0d", rows,
+             first, last);
+
+    for (int c = 0; c < rows; c++) begin
+      cmd_t command;
+
+      if (c > 0) begin
+        @(negedge vclk);
+      end
+      rst_n   = trace[c][TRACE_W-4];
+      scan_en = trace[c][TRACE_W-5];
+      scan_in = trace[c][TRACE_W-6 -: LANE_CHAINS];
+      cmd_in  = trace[c][ROW_CMD +: CMD_W];
+      ld_in   = trace[c][ROW_LD +: LINE_W];
+      st_in   = trace[c][ROW_ST +: LINE_W-WORD_W];
+
+      // element starts of the commands inside the kernel window
+      command = cmd_t'(cmd_in);
+      if (c >= first && c < last) begin
+        for (int p = 0; p < FMA_PIPES; p++) begin
+          starts += int'(command.pipe[p].valid);
+        end
+      end
+
+      #(period / 4.0);
+      checks += 3;
+      if (cmd_out !== cmd_in) begin
+        error($sformatf("%0d: cmd_out %h, recorded %h", c, cmd_out, cmd_in));
+      end
+      if (ld_out !== ld_in[LINE_W-1:WORD_W]) begin
+        error($sformatf("%0d: ld_out %h, recorded %h", c, ld_out, ld_in[LINE_W-1:WORD_W]));
+      end
+      if (st_out[LINE_W-1:WORD_W] !== st_in) begin
+        error($sformatf("%0d: st_out slots 1 to 3 %h, recorded %h", c, st_out[LINE_W-1:WORD_W], st_in));
+      end
+      if (trace[c][TRACE_W-1]) begin
+        checks++;
+        if (st_out[WORD_W-1:0] !== trace[c][WORD_W-1:0]) begin
+          error($sformatf("%0d: store station %h, recorded %h", c, st_out[WORD_W-1:0], trace[c][WORD_W-1:0]));
+        end
+      end
+    end
+
+    // edge k at (k + 0.5) periods, as in the quad bench
+    $display("FIGURE workload_from_ns %.3f", (real'(first) + 0.5) * period);
+    $display("FIGURE workload_to_ns %.3f", (real'(last) + 0.5) * period);
+    $display("FIGURE lane_fma_per_cycle %.3f", real'(starts) / real'(last - first));
+    $display("FIGURE cycles %0d", rows);
+  endtask
+
+  // ==========================================================================
   // Run selection, watchdog and verdict
   // ==========================================================================
 
@@ -154,7 +237,7 @@ module vpu_lane_tb_ports;
 
     fork
       begin
-        #(period * (CYCLES + 200));
+        #(period * ((test == "workload" ? TRACE_ROWS : CYCLES) + 200));
         $display("ERROR: watchdog, run %s still going", test);
         $display("BENCH FAIL");
         $error("watchdog");
@@ -163,11 +246,17 @@ module vpu_lane_tb_ports;
     join_none
 
     program_ = new();
-    at = program_.build(test, seed);
-    $display("# run %s seed %0d: program of %0d cycles, %0d FMA words forwarded, %0d store words to check", test, seed,
-             at, program_.forwarded_words(), program_.checked_words);
-
-    run_lane();
+    if (test == "workload") begin
+      replay_workload();
+      if (checks == 0) begin
+        errors++;
+      end
+    end else begin
+      at = program_.build(test, seed);
+      $display("# run %s seed %0d: program of %0d cycles, %0d FMA words forwarded, %0d store words to check", test,
+               seed, at, program_.forwarded_words(), program_.checked_words);
+      run_lane();
+    end
 
     $display("# run %s: %0d checks, %0d errors, %0d bench errors, %0d coverage points missing", test, checks, errors,
              program_.bench_errors, program_.missing);

@@ -1148,13 +1148,14 @@ package vpu_lane_tb_program;
       end
       // Products less their own rounded value, so that the sum cancels to
       // its last bits and the leading zero count runs across the window.
-      for (int n = 0; n < 6; n++) begin
+      // Each pipe takes both forms with both rounding modes.
+      for (int n = 0; n < 12; n++) begin
         fma_t              operation;
         int                factors [2];
         int                rounded;
         logic [WORD_W-1:0] words [3][4];
         bit                packed_bf16;
-        packed_bf16 = (n % 3 == 2);
+        packed_bf16 = ((n / 3) % 2 == 1);
         for (int w = 0; w < 4; w++) begin
           words[0][w] = random_word(packed_bf16);
           words[1][w] = random_word(packed_bf16);
@@ -1177,7 +1178,7 @@ package vpu_lane_tb_program;
         operation.source[0] = bank_source(factors[0]);
         operation.source[1] = bank_source(factors[1]);
         operation.source[2] = bank_source(rounded);
-        operation.flags     = {packed_bf16, 1'(n / 3), 1'b0, 1'b1};
+        operation.flags     = {packed_bf16, 1'(n / 6), 1'b0, 1'b1};
         if (place_fma(operation, at, 40) < 0) begin
           bench_error($sformatf("cancelling FMA %0d not placed", n));
         end
