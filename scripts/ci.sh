@@ -33,22 +33,27 @@ signoff_step() {
 }
 
 # ============================================================================
-# Steps, in three groups that run side by side
+# Steps, in four groups that run side by side
 # ============================================================================
 
-# Function checks and the layout flow share no files, so each group keeps
-# its own order and the groups run at once. Thread counts are fixed, so that
-# runs repeat, and add up to about 16. The quad's mutant check takes over
-# half an hour, so it runs in the whole sign-off only.
+# Function checks, the quad's mutants and the layout flow share no files, so
+# each group keeps its own order and the groups run at once. Thread counts
+# are fixed, so that runs repeat, and add up to the machine's 15 cores. The
+# quad's mutant check is the longest group and has the most threads.
 function_group() {
   step lock            signoff lock
   step model           python3 -m unittest model/test_model.py
-  step function-quad   signoff_step build/ci/function-quad signoff/quad.toml --only lock,design,bench,coverage -j 6 --out build/ci/signoff/quad
+  step function-quad   signoff_step build/ci/function-quad signoff/quad.toml --only lock,design,bench,coverage -j 2 --out build/ci/signoff/quad
+}
+
+mutant_group() {
+  step mutants-quad    signoff_step build/ci/mutants-quad signoff/quad.toml --only mutants -j 5 --out build/ci/signoff/quad.mutants
 }
 
 bench_group() {
   step unit            scripts/unit_tests.sh -j 2 -o build/ci/unit
   step lane-latencies  scripts/lane_latencies.sh -j 2 -o build/ci/lanes
+  step lane-workload   make lane-workload-check THREADS=2
   step function-lane   signoff_step build/ci/function-lane signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/lane
 }
 
@@ -66,21 +71,24 @@ flow_group() {
 
 function_group > build/ci/function_group.txt 2>&1 &
 function_pid=$!
+mutant_group > build/ci/mutant_group.txt 2>&1 &
+mutant_pid=$!
 bench_group > build/ci/bench_group.txt 2>&1 &
 bench_pid=$!
 flow_group > build/ci/flow_group.txt 2>&1 &
 flow_pid=$!
-wait $function_pid $bench_pid $flow_pid
+wait $function_pid $mutant_pid $bench_pid $flow_pid
 
 # ============================================================================
 # Summary
 # ============================================================================
 
-cat build/ci/function_group.txt build/ci/bench_group.txt build/ci/flow_group.txt
+cat build/ci/function_group.txt build/ci/mutant_group.txt build/ci/bench_group.txt \
+    build/ci/flow_group.txt
 passed=$(grep -c '^pass ' build/ci/*_group.txt | awk -F: '{sum += $2} END {print sum}')
 failed=$(grep -c '^FAIL ' build/ci/*_group.txt | awk -F: '{sum += $2} END {print sum}')
 failures=$(grep -h '^FAIL ' build/ci/*_group.txt | awk '{printf " %s", $2}')
-expected=13
+expected=15
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL: $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
