@@ -41,7 +41,8 @@ r15    a164a75     lane    routed, GDS      +23.5     0           +6.4 FF   0   
 r15    a164a75     quad    routed, GDS      +14.5     0           +11.4 FF  0         ..     7,652.7          early sinks delayed, flat skew 42.8 ps
 r16    59a8c20     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0         0      5,466.6          port bench, control mutants 80%
 r16    bbb616c     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  0         0      7,652.7          quad signed off at three pipes
-r17    ..          quad    drop check       +28.2     0           +10.3 FF  ..        ..     7,652.7          bump phase, drop 2.19 and 1.95%
+r17    5fe32f4     quad    drop check       +28.2     0           +10.3 FF  ..        ..     7,652.7          bump phase, drop 2.19 and 1.95%
+r18    82f6911     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0         0      5,466.6          port bench as own bench, replay, 80%
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the

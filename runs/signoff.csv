@@ -1,33 +1,6 @@
 name,figure,value
-lane,bench_bf16_fma_per_cycle,22.985
-lane,bench_chain_edges_per_fma,5
-lane,bench_conflict_bank_fma_per_cycle,10.566
-lane,bench_conflict_pair_fma_per_cycle,11.667
-lane,bench_conflict_phase_fma_per_cycle,11.664
 lane,bench_cycles,7088
-lane,bench_first_after_link,12
-lane,bench_first_after_reset,12
-lane,bench_fma_per_cycle,11.416
-lane,bench_fma_per_cycle_half_rate,11.768
-lane,bench_fma_per_cycle_short_distance,8.21
-lane,bench_fma_pipes,3
-lane,bench_lat_bank_to_operand,1
-lane,bench_lat_credit_to_store_valid,3
-lane,bench_lat_fma_forward,5
-lane,bench_lat_fma_store_path,26
-lane,bench_lat_load_store_path,18
-lane,bench_lat_load_store_worst,18
-lane,bench_lat_load_to_bank_write,6
-lane,bench_lat_store_path,13
-lane,bench_load_lines_per_cycle,0.952
-lane,bench_load_lines_per_cycle_bf16,0.955
-lane,bench_load_lines_per_cycle_half_rate,0.49
-lane,bench_load_lines_per_cycle_short_distance,0.648
-lane,bench_stall_cycles,104
-lane,bench_store_lines_per_cycle,0.951
-lane,bench_store_lines_per_cycle_bf16,0.957
-lane,bench_store_lines_per_cycle_half_rate,0.489
-lane,bench_store_lines_per_cycle_short_distance,0.732
+lane,bench_lane_fma_per_cycle,2.854
 lane,bench_workload_from_ns,599.375
 lane,bench_workload_to_ns,5136.88
 lane,cell_area_um2,5466.58
