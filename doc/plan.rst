@@ -628,7 +628,9 @@ both rails, each VSS bump 26.4 um east of a VDD bump and one more VSS bump
 at the west edge, and every bump is centred on one of its rail's M9 straps. The analysis sources each rail at
 five points on that strap across the pad's footprint
 (``signoff/quad_power.toml``, written by ``scripts/bump_sources.py`` from the
-final DEF). Each memory is counted at 1.5 mW.
+final DEF). Each memory is counted at the power of the kit's Liberty model
+at the workload (4.5 mW on average in the quad's memories) with an
+estimated 1.5 mW added, about 6.0 mW in all.
 
 The drop analysis feeds each lane at the middle of its M6 pins, so a lane's
 90 mA rise to M7 along one vertical line, and the rail whose bump column

@@ -102,4 +102,7 @@ budget (worst ``op_valid`` setup 407.0 ps against 585 ps of room).
 Nothing failed. Left unchecked by this run: the survivors of both levels'
 mutant checks (lane 91, 105, 106, 109, quad 21, 28, 90, 94, 108), DRC
 outside the sampled windows, device-level LVS, antennas, and the memories'
-timing and power beyond their typical view and the estimated 1.5 mW each.
+timing and power beyond their typical view. The power check gives each of
+the quad's memories 4.5 mW on average from the kit's Liberty model at the
+workload, and the drop check about 6.0 mW, which is that figure with the
+limits' 1.5 mW added. Run record r17 left this open.
