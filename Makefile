@@ -296,6 +296,18 @@ equiv-lane: $(LANE)/placed.def
 	$(call equivalence,vpu_lane,$(LANE),$(LANE)/placed.v,$(LANE_RTL),vclk,scan_en: 0,fakeregfile_128x64)
 
 # ============================================================================
+# Mutant proofs, outside continuous integration
+# ============================================================================
+
+# MUTANTS names a subset of tests/mutants/proofs.txt.
+MUTANTS ?=
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@MUTANT_CHECK='$(MUTANT_CHECK)' MUTANT_LIBS='$(MUTANT_LIBS)' \
+	scripts/mutant_proofs.sh -t $(THREADS) -o $(BUILD)/mutant_proofs $(MUTANTS)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

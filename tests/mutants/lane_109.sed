@@ -1,0 +1,2 @@
+# rtl/vpu_lane_cmd.sv
+s/(from_bank\[OBUF_STORE\] | (buffer_half\[OBUF_STORE\] == 1'(h)))/(from_bank[OBUF_STORE] | (1'b0 == 1'(h)))/

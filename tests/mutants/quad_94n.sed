@@ -1,0 +1,2 @@
+# rtl/vpu_quad.sv
+s/^    lane0_cmd.ld_word = cmd_ld_word;/&\n    lane0_cmd.st_en   = !seq_cmd.st_en;/
