@@ -55,3 +55,8 @@ tools-check:
 define equivalence
 	tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(SYNTH_LIBS) $(MEMORY)' '$(4)' '$(5)' '$(6)' '$(7)'
 endef
+
+# Mutated RTL copies against the RTL. Both sides hold only clock gates and
+# memories besides RTL, so only their libraries are read.
+MUTANT_CHECK   := tools/eqcheck_mutant.sh
+MUTANT_LIBS     = $(strip $(foreach lib,$(SYNTH_LIBS),$(if $(findstring _SEQ_RVT_SS_,$(lib)),$(lib))) $(MEMORY))
