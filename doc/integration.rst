@@ -1,0 +1,242 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Integration notes of the lane quad
+.. ----------------------------------------------------------------------------
+
+=======================================
+Mizzle-VPU lane quad: integration notes
+=======================================
+
+1 Design
+========
+
+The lane quad (``vpu_quad``) is a hardened block of 508.57 x 149.04 um in
+ASAP7, timed at 800 MHz (``vclk``, 1.25 ns) at SS, 0.63 V and 100 C. It holds
+a strip of logic and memories at its west end and four copies of one
+hardened lane (``vpu_lane``, 92.88 x 140.40 um) east of it. Its ports and
+their behaviour are specified in the interface document, and its partition,
+budgets and floorplan in the plan. The chip places 128 quads.
+
+Figures below name the run that produced them. Every timing, power and drop
+figure that involves the memories is an estimate, because the memories have
+a typical timing view only, and their power is that of the kit's Liberty
+model at the workload (4.5 mW on average) with an estimated 1.5 mW added.
+
+2 Views
+=======
+
+``make handoff`` writes the views into ``build/handoff`` from the routed
+databases of both levels, and ``make signoff`` calls it after the sign-off
+runs. None of the views is committed. The table lists them.
+
+===========================  =======================================================  ================
+File                         Contents                                                 Written by
+===========================  =======================================================  ================
+``vpu_quad.gds``             the routed quad with the four routed lanes merged; the   ``flow/gds.py``
+                             memories are the kit's black boxes
+``vpu_quad.lef``             outline, signal pins on their edges and layers, supply   ``flow/handoff.tcl``
+                             pins on M9, obstructions on M1 to M9
+``vpu_quad_SS.lib``,         timing models of the routed quad at SS, TT and FF, with  ``flow/handoff.tcl``
+``vpu_quad_TT.lib``,         both clocks, setup, hold and clock-to-output arcs of
+``vpu_quad_FF.lib``          every timed port, pin capacitances and the cell area
+``vpu_quad.v``               the quad's netlist, lanes as instances of ``vpu_lane``   ``flow/handoff.tcl``
+``vpu_lane.v``               the lane's netlist                                       ``flow/views.tcl``
+``vpu_quad_SS.spef``,        the quad's extracted parasitics at SS and FF             ``flow/handoff.tcl``
+``vpu_quad_FF.spef``
+``vpu_lane_SS.spef``,        the lane's extracted parasitics at SS and FF             ``flow/handoff.tcl``
+``vpu_lane_FF.spef``
+``vpu_quad_func.sdc``,       constraints of the functional and the shift mode at the  ``flow/handoff.tcl``
+``vpu_quad_shift.sdc``       quad's boundary, written as a standalone file
+``lane/``                    the lane's abstract, Liberty at SS, TT and FF, netlist   ``flow/views.tcl``
+                             and parasitics, as the quad's layout read them
+===========================  =======================================================  ================
+
+Each timing model is written in a session of its own at its corner, from
+the routed database with extracted wires and propagated clocks, and without
+the boundary drivers of the constraints, which the model would otherwise
+fold into every arc. The lanes are read through their own models at the same
+corner. The kit's extraction rules hold one process model, so the SS and FF
+parasitics differ only in rounding. The models leave out the constraints'
+path exceptions that name ``-through`` or ``-to`` points (the reset inputs'
+maximum delays and the hold exceptions between the two clocks), and these
+must be taken from the SDC files.
+
+``MANIFEST`` in the same folder lists each file with its size and SHA-256.
+The views of release 1.0 come from the release run r19 of commit 9d9d0d1,
+whose record lists the files and their sizes. The supply pins of the
+abstract and the models are made from the M9 straps in the same session,
+because the grid has no terminals of its own.
+
+``scripts/read_back.py`` then reads the views back as an integrator would.
+The LEF, the three Liberty models and the netlist must agree on every port
+name, direction and width, and at SS every input's setup figure and every
+output's clock-to-output figure must fit inside the port budgets of section
+8, less the clock's setup uncertainty.
+
+The Liberty models are written in the functional mode (``func``). Shift mode
+is timed with ``vpu_quad_shift.sdc`` at the chip level, on the netlist and
+SPEF, since the chains run at 100 MHz and their pins carry budgets of a
+fifth of that period.
+
+3 Placement
+===========
+
+The quad is placed in orientation R0 only. Its signal pins are on two edges,
+as the table shows.
+
+==========================================  ======  ==========  ============================
+Ports                                       Edge    Layers      Position
+==========================================  ======  ==========  ============================
+``op_``, ``ahb_``, clocks, resets, scan     north   M5, M7      over the strip, x < 110 um
+``lr_``, ``st_``                            west    M4, M6      whole edge
+==========================================  ======  ==========  ============================
+
+The quad routes signals on M1 to M7 and is obstructed on those layers over
+its whole area. M8 and M9 carry only its power mesh. The chip must keep
+its own signal routing off M1 to M9 over the quad. It must leave a halo free
+of cells of 2.16 um on the north and west edges, where the pins are, so
+that the chip's wires reach them without detours, and of 1.08 um on the
+other two edges. The quad's die already holds a margin of 0.27 um around its
+core.
+
+4 Power
+=======
+
+The quad's grid follows the plan's section 11. The lane has M1 and M2
+follow-pins, M5 straps every 2.7 um and M6 straps every 5.4 um, with its
+supply pins on M6. The top adds M5 and M6 straps over the strip, M7 straps
+of 0.544 um every 2.7 um over the whole quad, and a mesh of 2 um M8 and M9
+straps every 10 um. The LEF gives the supply pins on M9 (``VDD``, ``VSS``),
+where the chip's bumps meet the mesh.
+
+The analysis assumes a bump array at 50 um pitch for each rail with 16 um
+pads. Every bump row holds both rails, each VSS bump 26.4 um east of a VDD
+bump, and every bump is centred on one of its rail's M9 straps. The bump
+positions are those of ``signoff/quad_power.toml``. A chip whose bumps stand
+elsewhere must repeat the drop analysis.
+
+The table gives the static drop and the power at the sustained workload.
+
+=====================================  ==============  ==============  ================
+Figure                                 VDD             VSS             Run
+=====================================  ==============  ==============  ================
+Quad grid, bump to lane pin            2.19%           1.95%           r19
+Lane grid, lane pin to cell            0.32%           0.32%           r19
+Limit, quad and lane                   2.5%, 0.5%      2.5%, 0.5%      ..
+=====================================  ==============  ==============  ================
+
+At the sustained workload (the quad bench's target kernel, 11.42 FMAs per
+cycle) the quad draws 320.7 mW at TT, of which each lane draws 62.9 mW
+(run r19). Activity comes from a simulation without cell delays, so glitch
+power is left out. Each memory counts with its Liberty model's power and an
+estimated 1.5 mW more.
+
+The drop limit of 3% per rail is shared as 2.5% for the quad's grid (bump to
+lane pin) and 0.5% for the lane (lane pin to cell), because the two add.
+
+5 Clocks
+========
+
+``vclk`` and ``hclk`` enter on the north edge over the strip. ``vclk``
+drives one tree, which reaches the strip's registers and memories and the
+four lanes' clock pins along the north channel. ``hclk`` drives only the
+AHB-Lite block. The two clocks are asynchronous and every crossing is
+synchronized inside the quad.
+
+The table gives the insertion delay of each clock from its pin to the
+registers, lanes included, from the routed trees.
+
+=======  ======  ==========================  ====================  ==========================
+Clock    Corner  Registers, ps               Memories from, ps     Sinks
+=======  ======  ==========================  ====================  ==========================
+vclk     SS      327.1 to 422.6              274.7                 33,001
+vclk     FF      200.2 to 264.0              165.2                 33,001
+hclk     SS      57.7 to 70.1                ..                    59
+hclk     FF      33.5 to 40.2                ..                    59
+=======  ======  ==========================  ====================  ==========================
+
+The mean register arrival at SS is 369.7 ps on ``vclk`` and 63.9 ps on
+``hclk``. The memories are clocked ahead of the registers on purpose
+(plan, section 10). The figures were read from the routed quad of r19 with
+the lanes' netlists and parasitics at each corner, with the derates in. The
+mean arrivals at SS also stand in the header of each SDC file, where the
+port delays count from them.
+
+The chip's tree must balance against the mean insertion delay at each
+corner. The Liberty models carry it in their clock-to-output and setup
+figures, with the clocks propagated.
+
+6 Resets
+========
+
+``vrst_n`` and ``hrst_n`` are asynchronous, active low, and each acts on its
+own domain alone (interface document, section 6). Each is synchronized
+inside the quad and releases its domain on the third edge of its clock after
+the pin rises. They need no order. A ``vrst_n`` alone clears the operation
+queue, the sequencer, the lanes' control, the link state, the counters and
+``CTRL``, and leaves the register and buffer memories undefined. An
+``hrst_n`` alone returns the AHB-Lite slave to idle and leaves the vector
+side running.
+
+After ``vrst_n`` is released, and after ``lr_link_up`` rises again, the
+sequencer issues nothing for 16 cycles while the lane pipes drain
+(interface document, section 8). An operation accepted in that time waits at
+issue. The chip needs no other delay after a reset.
+
+7 Scan
+======
+
+Full scan covers every register but the reset synchronizers. The quad has
+16 chains between ``scan_in`` and ``scan_out``: three through each lane of
+2,098 flops each, three on ``vclk`` in the strip of 2,607 to 2,608 flops, and
+one on ``hclk`` of 56 flops. Chains 12 and 13 invert. ``scan_en`` shifts and
+also holds every clock gate open, and ``test_mode`` bypasses the reset
+synchronizers. Both must be low in functional operation. Shift is timed at
+100 MHz on both clocks (``vpu_quad_shift.sdc``).
+
+8 Budgets and bus plan
+======================
+
+The quad's port delays are 625 ps for ``op_``, 800 ps for ``ahb_`` and
+680 ps for ``lr_`` and ``st_``, derived in section 12 of the plan. Every
+such port is registered directly except the AHB-Lite select, transfer and
+ready inputs (interface document, section 7.3). The bus plan between the
+strip and the lanes, with each bus's flat slack, is section 8 of the plan.
+
+The table gives the worst figures of the SS Liberty model for each port
+group, from the read-back of run r19.
+
+=========  ======================================  ==========  ==========
+Group      Worst figure at SS                      Figure, ps  Room, ps
+=========  ======================================  ==========  ==========
+``op_``    setup at ``op_valid``                   407.0       585
+``ahb_``   setup at ``ahb_haddr[11]``              439.4       1,140
+``lr_``    setup                                   299.8       530
+``st_``    clock-to-output at ``st_link_up``       251.5       530
+=========  ======================================  ==========  ==========
+
+A figure counts from the mean register clock edge, as the budgets do. The
+room is the period less the budget and the setup uncertainty of the clock
+(40 ps on ``vclk``, 60 ps on ``hclk``).
+
+9 Limits of the views
+=====================
+
+The views and the figures above have these limits.
+
+* The memories (``fakeregfile_128x64``) have a typical timing view only.
+  Their paths are derated by 10% either way, and every timing, power and
+  drop figure that involves them is an estimate.
+* The memories have no layout. The GDS holds them as black boxes, and LVS
+  takes them as their LEF pins.
+* ASAP7 has no LVS deck and no antenna rules. LVS traces the GDS's metal and
+  vias to the cells' pins and extracts no device.
+* DRC runs on a sample of windows of each level (run r19), not on the whole
+  die.
+* The Liberty models leave out the path exceptions that name ``-through`` or
+  ``-to`` points, and the SS and FF parasitics come from one process model.
+* The drop figures hold for the bump positions of ``signoff/quad_power.toml``
+  only.
+* Six mutants survive the benches and have no proof (lane 91, 105, 106,
+  quad 21, 28, 108). Run record r20 lists them with their analysis.
+* Hold margins are small: +7.8 ps in the lane at FF and +7.8 ps in flat
+  timing across both levels (run r19).
