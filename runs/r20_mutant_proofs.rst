@@ -52,7 +52,8 @@ lane 94 (checker, 11 s), lane 92 (miter, 113 s), quad 11 (miter, 7 s) and
 ``st_en`` inverted at lane 0 (miter, 157 s). The target also failed, as it
 must, on a recipe that matched nothing and on an empty selection.
 
-The whole target ran 7 entries, 7 as expected, in 16 minutes at commit
-99fd15e. It runs outside CI. Six survivors stay open (lane 91, 105, 106,
+The whole target ran 7 entries, 7 as expected, in 16 minutes on the files
+of commit 99fd15e, and again at commit b0a3d6a in 20.5 minutes beside a CI
+run, with the same verdicts. It runs outside CI. Six survivors stay open (lane 91, 105, 106,
 quad 21, 28, 108). The lane's mutant figures at the release bars are 100%
 and 80% and the quad's 93.3% and 85% with them counted as survivors.
