@@ -61,8 +61,10 @@ maximum delays and the hold exceptions between the two clocks), and these
 must be taken from the SDC files.
 
 ``MANIFEST`` in the same folder lists each file with its size and SHA-256.
-The figures of these notes come from the release run r19 of commit 9d9d0d1,
-whose record lists the files and their sizes. The supply pins of the
+The views of release 1.0 come from its release run r21 of commit f808a50.
+The figures of these notes are quoted from the first release run, r19 of
+commit 9d9d0d1, which gave the same figures and the same views (its record
+lists the files and their sizes). The supply pins of the
 abstract and the models are made from the M9 straps in the same session,
 because the grid has no terminals of its own.
 
