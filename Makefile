@@ -245,6 +245,48 @@ read-back-negative:
 	@BUILD='$(BUILD)' python3 scripts/read_back.py --views $(HANDOFF) --negative $(BUILD)/read_back_negative
 
 # ============================================================================
+# ECO 1 of the quad: sources
+# ============================================================================
+
+# The RTL and bench of release 1.0 stay as they are, so the rules above still
+# rebuild its databases. The ECO's RTL and bench are copies in build with the
+# patches of eco/ applied. ECO_RTL_PATCHES= builds the ECO bench around the
+# RTL of release 1.0.
+ECO               := $(BUILD)/eco1
+ECO_SRC           := $(ECO)/src
+ECO_RTL_PATCHES   ?= $(wildcard eco/quad_eco1_rtl.patch)
+ECO_BENCH_PATCHES ?= $(wildcard eco/quad_eco1_bench.patch)
+ECO_RTL           := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(QUAD_RTL))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/done
+
+$(ECO)/stamps/src: $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) FORCE ; $(stamp)
+
+$(ECO_SRC)/done: $(ECO)/stamps/src
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
+	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@echo "$(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)" > $@
+
+$(ECO_RTL): $(ECO_SRC)/done ;
+
+# ============================================================================
+# ECO 1 of the quad: synthesis
+# ============================================================================
+
+# The frozen synthesis script and constraints, on the patched RTL.
+.PHONY: eco-synth
+eco-synth: $(ECO)/synth.v
+
+$(ECO)/stamps/synth: $(ECO)/stamps/src constraints/quad.sdc constraints/quad_func.sdc tools/synth.tcl tools/tools.mk FORCE ; $(stamp)
+
+$(ECO)/synth.v: $(ECO)/stamps/synth $(ECO_SRC)/done $(QUAD)/stamps/lane_views
+	@mkdir -p $(ECO)/synth
+	$(call timed,$(ECO)/logs/synth,$(call synthesize,vpu_quad,$(ECO),constraints/quad_func.sdc,$(ECO_RTL),$(MEMORY) $(VIEWS)/vpu_lane_SS.lib,$(MEMORY_LEF) $(VIEWS)/vpu_lane.lef,vpu_lane))
+
+# ============================================================================
 # Layout pictures
 # ============================================================================
 
