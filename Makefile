@@ -180,6 +180,7 @@ $(VIEWS)/vpu_lane.lef $(VIEWS)/vpu_lane.v $(VIEWS)/vpu_lane.spef: $(VIEWS)/vpu_l
 # also writes the abstract and the netlist, and each mode's constraints come
 # from a session of their own at SS.
 HANDOFF       := $(BUILD)/handoff
+HANDOFF_QUAD  ?= $(QUAD)
 HANDOFF_LANE  := vpu_lane.lef vpu_lane_SS.lib vpu_lane_TT.lib vpu_lane_FF.lib vpu_lane.v vpu_lane.spef
 HANDOFF_FILES := vpu_quad.gds vpu_quad.lef vpu_quad_SS.lib vpu_quad_TT.lib vpu_quad_FF.lib vpu_quad.v vpu_lane.v \
                  vpu_quad_SS.spef vpu_quad_FF.spef vpu_lane_SS.spef vpu_lane_FF.spef \
@@ -194,29 +195,29 @@ $(QUAD)/stamps/handoff: flow/handoff.tcl flow/common.tcl tools/layout_options.tc
 $(LANE)/stamps/handoff: flow/handoff.tcl flow/common.tcl tools/layout_options.tcl flow/lane/settings.tcl \
                         constraints/lane.sdc constraints/lane_func.sdc FORCE ; $(stamp)
 
-# handoff_session LEVEL NAME VARIABLES
+# handoff_session LEVEL FOLDER NAME VARIABLES
 define handoff_session
-	@mkdir -p $(HANDOFF)
-	$(call timed,$(BUILD)/$(1)/logs/handoff_$(2),$(call layout,$(1),$(BUILD)/$(1),flow/handoff.tcl,$(BUILD)/$(1)/logs/handoff_$(2).log,LANE_VIEWS='$(VIEWS)' FLOW_HANDOFF='$(HANDOFF)' $(3)))
+	@mkdir -p $(HANDOFF) $(2)/logs
+	$(call timed,$(2)/logs/handoff_$(3),$(call layout,$(1),$(2),flow/handoff.tcl,$(2)/logs/handoff_$(3).log,LANE_VIEWS='$(VIEWS)' FLOW_HANDOFF='$(HANDOFF)' $(4)))
 endef
 
 $(HANDOFF)/vpu_quad_SS.lib: HANDOFF_WRITES := liberty spef netlist abstract
 $(HANDOFF)/vpu_quad_TT.lib: HANDOFF_WRITES := liberty
 $(HANDOFF)/vpu_quad_FF.lib: HANDOFF_WRITES := liberty spef
 
-$(HANDOFF)/vpu_quad_%.lib: $(QUAD)/8_route.odb $(QUAD)/stamps/handoff $(QUAD)/stamps/lane_views
-	$(call handoff_session,quad,$*,FLOW_CORNER=$* FLOW_WRITES='$(HANDOFF_WRITES)')
+$(HANDOFF)/vpu_quad_%.lib: $(HANDOFF_QUAD)/8_route.odb $(QUAD)/stamps/handoff $(QUAD)/stamps/lane_views
+	$(call handoff_session,quad,$(HANDOFF_QUAD),$*,FLOW_CORNER=$* FLOW_WRITES='$(HANDOFF_WRITES)')
 
 $(HANDOFF)/vpu_quad_SS.spef $(HANDOFF)/vpu_quad.v $(HANDOFF)/vpu_quad.lef: $(HANDOFF)/vpu_quad_SS.lib ;
 $(HANDOFF)/vpu_quad_FF.spef: $(HANDOFF)/vpu_quad_FF.lib ;
 
-$(HANDOFF)/vpu_quad_%.sdc: $(QUAD)/8_route.odb $(QUAD)/stamps/handoff $(QUAD)/stamps/lane_views
-	$(call handoff_session,quad,$*,FLOW_CORNER=SS FLOW_MODE=$* FLOW_WRITES=sdc)
+$(HANDOFF)/vpu_quad_%.sdc: $(HANDOFF_QUAD)/8_route.odb $(QUAD)/stamps/handoff $(QUAD)/stamps/lane_views
+	$(call handoff_session,quad,$(HANDOFF_QUAD),$*,FLOW_CORNER=SS FLOW_MODE=$* FLOW_WRITES=sdc)
 
 $(HANDOFF)/vpu_lane_%.spef: $(LANE)/8_route.odb $(LANE)/stamps/handoff
-	$(call handoff_session,lane,$*,FLOW_CORNER=$* FLOW_WRITES=spef)
+	$(call handoff_session,lane,$(LANE),$*,FLOW_CORNER=$* FLOW_WRITES=spef)
 
-$(HANDOFF)/vpu_quad.gds: $(QUAD)/final.gds
+$(HANDOFF)/vpu_quad.gds: $(HANDOFF_QUAD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -261,13 +262,17 @@ ECO_RTL           := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(QUAD_RTL))
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/done
 
-$(ECO)/stamps/src: $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv) $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) FORCE ; $(stamp)
+# The bench reads its cases from build/eco1/src/cases: those of release 1.0
+# with eco/cases laid over them.
+$(ECO)/stamps/src: $(shell find rtl tb tests/cases eco/cases -type f 2>/dev/null | sort) $(ECO_RTL_PATCHES) \
+                   $(ECO_BENCH_PATCHES) FORCE ; $(stamp)
 
 $(ECO_SRC)/done: $(ECO)/stamps/src
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
 	@for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
 	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	@cp -r tests/cases $(ECO_SRC)/cases && cp eco/cases/* $(ECO_SRC)/cases/
 	@echo "$(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)" > $@
 
 $(ECO_RTL): $(ECO_SRC)/done ;
@@ -287,6 +292,37 @@ $(ECO)/synth.v: $(ECO)/stamps/synth $(ECO_SRC)/done $(QUAD)/stamps/lane_views
 	$(call timed,$(ECO)/logs/synth,$(call synthesize,vpu_quad,$(ECO),constraints/quad_func.sdc,$(ECO_RTL),$(MEMORY) $(VIEWS)/vpu_lane_SS.lib,$(MEMORY_LEF) $(VIEWS)/vpu_lane.lef,vpu_lane))
 
 # ============================================================================
+# ECO 1 of the quad: layout
+# ============================================================================
+
+# The patched netlist's changed cones go into the routed quad of release 1.0,
+# with every start cell in place, and the result is routed incrementally.
+.PHONY: eco-layout
+eco-layout: $(ECO)/final.gds $(ECO)/final.png
+
+ECO_FLOW := flow/common.tcl tools/layout_options.tcl flow/quad/settings.tcl constraints/quad.sdc constraints/quad_func.sdc
+
+$(ECO)/stamps/cones: scripts/eco_cones.py FORCE ; $(stamp)
+$(ECO)/stamps/eco:   flow/eco.tcl $(ECO_FLOW) FORCE ; $(stamp)
+$(ECO)/stamps/final: flow/final.tcl $(ECO_FLOW) FORCE ; $(stamp)
+
+$(ECO)/eco_patch.tcl: $(QUAD)/synth.v $(ECO)/synth.v $(ECO)/stamps/cones
+	python3 scripts/eco_cones.py --frozen $(QUAD)/synth.v --patched $(ECO)/synth.v --liberty $(SYNTH_LIBS) \
+	  --macro-liberty $(MEMORY) $(VIEWS)/vpu_lane_SS.lib --prefix eco1_ --tcl $@ --report $(ECO)/eco_cones.json
+
+$(ECO)/8_route.odb: $(QUAD)/8_route.odb $(ECO)/eco_patch.tcl $(ECO)/stamps/eco
+	@mkdir -p $(ECO)/logs
+	$(call timed,$(ECO)/logs/eco,$(call layout,quad,$(ECO),flow/eco.tcl,$(ECO)/logs/eco.log,LANE_VIEWS='$(VIEWS)' ECO_START='$(QUAD)/8_route.odb' ECO_PATCH='$(ECO)/eco_patch.tcl' ECO_PREFIX=eco1_))
+	@grep -E '^eco:' $(ECO)/logs/eco.log
+
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/8_route.odb $(ECO)/stamps/final
+	$(call timed,$(ECO)/logs/9_final,$(call layout,quad,$(ECO),flow/final.tcl,$(ECO)/logs/9_final.log,LANE_VIEWS='$(VIEWS)'))
+
+
+$(ECO)/final.gds: $(ECO)/final.def $(ECO)/stamps/gds $(LANE)/final.gds
+	$(call stream,eco1,vpu_quad,$(VIEWS)/vpu_lane.lef,--block vpu_lane=$(LANE)/final.gds)
+
+# ============================================================================
 # Layout pictures
 # ============================================================================
 
@@ -303,6 +339,10 @@ $(QUAD)/final.png: PICTURE_TOP := vpu_quad
 $(QUAD)/final.png: PICTURE_WIDTH := 900
 $(QUAD)/final.png: PICTURE_BLOCKS = --lef $(VIEWS)/vpu_lane.lef --block vpu_lane=$(LANE)/final.def
 $(QUAD)/final.png: $(LANE)/final.def
+$(ECO)/final.png: PICTURE_TOP := vpu_quad
+$(ECO)/final.png: PICTURE_WIDTH := 900
+$(ECO)/final.png: PICTURE_BLOCKS = --lef $(VIEWS)/vpu_lane.lef --block vpu_lane=$(LANE)/final.def
+$(ECO)/final.png: $(LANE)/final.def
 
 $(BUILD)/%/final.png: $(BUILD)/%/final.def $(BUILD)/%/stamps/picture
 	@$(LAYOUT_PYTHON) scripts/picture.py --def $< --top $(PICTURE_TOP) --png $@ --width $(PICTURE_WIDTH) \
@@ -379,7 +419,10 @@ CELL_MODELS     := $(CHECKS)/models/asap7_cells.v
 FLOORPLAN_CHECK := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 OWN_CHECKS      := scan-shift reset-x flat-timing lane-latencies targets lane-workload-check
 
+QUAD_DESIGN     ?=
+
 export LANE_NETLIST QUAD_NETLIST LANE_DEF QUAD_DEF LANE_SPEF_SS LANE_SPEF_FF QUAD_SPEF_SS QUAD_SPEF_FF BENCH_LOGS
+export QUAD_DESIGN
 
 CHECK_SETTINGS   = BUILD='$(BUILD)' PLATFORM_DIR='$(PLATFORM_DIR)' LANE_VIEWS='$(VIEWS)' \
                    CELL_MODELS='$(CELL_MODELS)' CHECK_SIM='$(CHECK_SIM)' CHECK_TIMER='$(CHECK_TIMER)' \
@@ -432,6 +475,16 @@ own-checks:
 	  $(CHECKS)/lane_latencies.txt $(CHECKS)/targets.txt $(CHECKS)/lane_workload.txt | tee $(CHECKS)/own_checks.txt; \
 	exit $$status
 
+# The same checks on the quad after ECO 1: its sign-off run's netlist and
+# parasitics, its patched RTL, and its bench.
+ECO_SIGNOFF := $(BUILD)/signoff/quad_eco1
+
+.PHONY: own-checks-eco
+own-checks-eco: $(ECO_SRC)/done
+	@$(MAKE) --no-print-directory own-checks QUAD_NETLIST='$(ECO_SIGNOFF)/layout/final.v' QUAD_DEF='$(ECO)/final.def' \
+	  QUAD_SPEF_SS='$(ECO_SIGNOFF)/parasitics/SS.spef' QUAD_SPEF_FF='$(ECO_SIGNOFF)/parasitics/FF.spef' \
+	  QUAD_RTL='$(ECO_RTL)' QUAD_DESIGN=designs/quad_eco1.json
+
 # ============================================================================
 # Sign-off of both levels, outside continuous integration
 # ============================================================================
@@ -442,11 +495,19 @@ own-checks:
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff
-signoff: final-lane final-quad
+# The release is the quad after ECO 1, and its views are written from it.
+.PHONY: signoff signoff-quad
+signoff: final-lane final-quad eco-layout
 	status=0; \
 	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/quad_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) handoff HANDOFF_QUAD='$(ECO)' || status=1; \
+	exit $$status
+
+# The quad of release 1.0, as it was signed off
+signoff-quad: final-lane final-quad
+	status=0; \
 	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco1/src/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -20,9 +20,13 @@ done
 # The sign-off bench may not reach inside the design, so its runs repeat here
 # inside a wrapper whose probes read each lane's banks, buffers, pipes and
 # store station and hold every fixed latency in every copy.
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('designs/quad.json'))['files']))") || exit 1
-bench=$(python3 -c "import json; print(' '.join(json.load(open('designs/quad.json'))['bench']['files']))") || exit 1
-runs=$(python3 -c "import json; print('\n'.join(json.load(open('designs/quad.json'))['bench']['plusargs']))") || exit 1
+# QUAD_DESIGN names another design file of the quad, such as an ECO's, whose
+# bench folder then also gives the probes.
+design=${QUAD_DESIGN:-designs/quad.json}
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") || exit 1
+bench=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))") || exit 1
+runs=$(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))") || exit 1
+tb=$(dirname "${bench%% *}")
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -34,8 +38,8 @@ mkdir -p "$out"
 if ! verilator --binary --timing --assert -j "$jobs" --build-jobs "$jobs" --timescale 1ns/1ps \
        -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
        --top-module vpu_tb_lanes -Mdir "$out/obj" -o sim \
-       macros/fakeregfile_128x64.sv tb/models/ICGx1_ASAP7_75t_R.sv $rtl $bench \
-       tb/vpu_tb_lane_probe.sv tb/vpu_tb_lanes.sv > "$out/build.log" 2>&1; then
+       macros/fakeregfile_128x64.sv $tb/models/ICGx1_ASAP7_75t_R.sv $rtl $bench \
+       $tb/vpu_tb_lane_probe.sv $tb/vpu_tb_lanes.sv > "$out/build.log" 2>&1; then
   echo "FAIL: lane latencies, the probe bench did not build (see $out/build.log)"
   exit 1
 fi
@@ -75,7 +79,7 @@ while IFS= read -r plusargs; do
 done <<< "$runs"
 
 if [ "$count" -eq 0 ]; then
-  echo "FAIL: lane latencies, no run found in designs/quad.json"
+  echo "FAIL: lane latencies, no run found in $design"
   exit 1
 fi
 if [ "$failed" -ne 0 ]; then

@@ -15,7 +15,7 @@ gds   = "build/eco1/final.gds"
 # ----------------------------------------------------------------------------
 
 [frozen]
-start  = "build/quad/8_route.odb"
+start  = "build/quad/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "V8", "M9"]
 except = []
