@@ -24,7 +24,8 @@ event "at edge N" is sampled by the receiving register at that rising edge.
 ===================
 
 The quad has the following ports. Inputs and outputs on ``vclk`` are
-registered directly at the boundary, except where section 7.3 says otherwise.
+registered directly at the boundary, except where sections 4 and 7.3 say
+otherwise.
 
 ===================  =====  =====  ======  ================================================
 Port                 Dir    Width  Clock   Function
@@ -182,6 +183,16 @@ same row in the same cycle
                                         ``op_ready`` stays low while ``lr_link_up`` is low
 ======================================  =====================================================
 
+The edge that samples ``lr_link_up`` low ends both links at once, for a drop
+of any length, one cycle included. After that edge the quad pulses no
+``lr_credit``, sends no store line and holds ``op_ready`` low, and an
+operation accepted at that edge is dropped with the queue. When
+``lr_link_up`` rises again the quad returns 128 credits as at start-up, and
+none before them. ``lr_link_up`` is therefore the one ``vclk`` input that
+also reaches output registers through logic in the cycle in which it is
+sampled: it gates ``lr_credit``, ``st_valid``, ``st_strb``, ``st_last`` and
+``op_ready``.
+
 The cache must keep the following rules.
 
 * It sends no line before it has a credit, and it uses each credit once.
@@ -211,6 +222,10 @@ credits at zero                             complete lines wait in the store buf
 credit and a complete line                  ``st_valid`` is high at most 3 edges after the
                                             edge that samples the credit
 ``st_credit`` while ``st_link_up`` is low   ignored
+``st_credit`` in the cycle in which         counts. The cache may grant its first credits
+``lr_link_up`` rises                        as it leaves its reset
+``st_credit`` in the cycle in which         dropped with the link
+``lr_link_up`` falls
 ``lr_link_up`` low                          credits are dropped and buffered lines are lost
 ==========================================  ================================================
 
@@ -291,7 +306,8 @@ Offset   Name         Type   Domain  Contents
 =======  ===========  =====  ======  =========================================================
 
 A read of a counter returns its value in the ``vclk`` cycle in which the
-request reaches the ``vclk`` domain.
+request reaches the ``vclk`` domain. An FMA accepted at the edge that samples
+``lr_link_up`` low is dropped but can still be counted in ``FMAS``.
 
 7.3 Port timing
 ---------------
