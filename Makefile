@@ -319,6 +319,12 @@ $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/8_route.odb $(ECO)/sta
 	$(call timed,$(ECO)/logs/9_final,$(call layout,quad,$(ECO),flow/final.tcl,$(ECO)/logs/9_final.log,LANE_VIEWS='$(VIEWS)'))
 
 
+# The frozen check's exceptions are the gates that the ECO removed. After a
+# change to the patch, this writes them again for commit.
+.PHONY: eco-frozen
+eco-frozen: $(ECO)/8_route.odb
+	python3 scripts/eco_frozen.py --summary $(ECO)/reports/eco_summary.txt --out signoff/quad_eco1_frozen.toml
+
 $(ECO)/final.gds: $(ECO)/final.def $(ECO)/stamps/gds $(LANE)/final.gds
 	$(call stream,eco1,vpu_quad,$(VIEWS)/vpu_lane.lef,--block vpu_lane=$(LANE)/final.gds)
 
