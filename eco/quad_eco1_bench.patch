@@ -1,12 +1,57 @@
 --- a/tb/vpu_quad_tb.sv
 +++ b/tb/vpu_quad_tb.sv
-@@ -878,9 +878,88 @@
+@@ -67,23 +67,38 @@ module vpu_quad_tb;
+       vrst_high_edges <= 0;
+       vrst_low_edges  <= vrst_low_edges + 1;
+     end
+-    link_up_1 <= lr_link_up;
++  end
++
++  // A run that moves lr_link_up in the time step of an edge races the quad's
++  // sample, so that edge counts as sampling it high: the later edge for a
++  // fall and the earlier one for a rise. Samples 1 ps after each edge show
++  // such a change.
++  logic link_before_edge = 1'b0;
++
++  always @(negedge vclk) begin
++    #0.001;
++    link_before_edge = lr_link_up;
++  end
++
++  always @(posedge vclk) begin
++    #0.001;
++    link_up_1 <= lr_link_up || link_before_edge;
+     link_up_2 <= link_up_1;
+   end
+ 
+   // The synchronizer releases the domain at the third edge after vrst_n
+   // rises (e3), so op_ready, st_link_up, st_valid and lr_credit are low up
+   // to the sample at e4 and st_link_up is high from e5. The assertion is
+-  // judged from the fourth low sample. Boundary registers on lr_link_up and
+-  // on the outputs put two edges between a change of lr_link_up and its
+-  // effect at the ports.
++  // judged from the fourth low sample. The quad stops at the edge that
++  // samples lr_link_up low, so the outputs are quiet from the next sample
++  // on, while a rise takes two edges to reach the ports.
+   logic reset_quiet;
+   logic domain_up;
+   logic link_quiet;
+ 
+   assign reset_quiet = vrst_low_edges >= 3 && vrst_high_edges <= 3;
+   assign domain_up   = vrst_high_edges >= 4;
+-  assign link_quiet  = !link_up_2;
++  assign link_quiet  = !link_up_1 || !link_up_2;
+ 
+   // edge of the vclk domain's release after each rise of vrst_n
+   realtime vclk_release_time = 0;
+@@ -878,9 +893,298 @@ module vpu_quad_tb;
      status_check(u_cache.store_depth, 1, "link start-up");
    endtask
  
 +  // Waits for the expected store lines on a single slot. A credit that the
 +  // quad never counted holds the slot for good, so after a bounded wait the
-+  // cache takes its credits back and the run goes on.
++  // cache takes its credits back, or grants one a line left where it grants
++  // nothing by itself, and the run goes on.
 +  task automatic wait_slot_lines(input string what);
 +    int waited;
 +    waited = 0;
@@ -19,6 +64,9 @@
 +                             what, u_cache.expect_queue.size(), u_cache.store_out));
 +      @(negedge vclk);
 +      u_cache.store_out = 0;
++      if (u_cache.store_policy == GRANT_HOLD) begin
++        u_cache.grant_now = u_cache.expect_queue.size();
++      end
 +    end
 +    wait_idle(what);
 +  endtask
@@ -81,6 +129,212 @@
 +    wait_slot_lines(what);
 +  endtask
 +
++  // lr_link_up low for exactly the given cycles. The run drops its offered
++  // operations and expected store lines with the fall, as the quad does.
++  task automatic link_drop(input int low, input bit credit = 0);
++    u_cache.link_down(credit);
++    u_ops.flush();
++    u_cache.expect_queue.delete();
++    u_cache.link_rise(low);
++  endtask
++
++  // The quad stops at the edge that samples the fall, so pulses in flight
++  // then never reach a cache that has already risen again. After the rise
++  // it returns exactly one credit a row.
++  task automatic check_fresh_credits(input string what);
++    int credits;
++    wait_ready(what);
++    wait_credits(128, what);
++    credits = u_cache.credits_between(u_cache.rise_edge, cycle + 1);
++    check(credits == 128, $sformatf("%s: %0d lr_credit pulses from the rise at edge %0d, expected 128", what, credits,
++                                    u_cache.rise_edge));
++  endtask
++
++  // Store lines wait complete in the buffer, and the link drops for one or
++  // two cycles with a credit in the cycle of the fall and one in the cycle
++  // of the rise. Only the rise credit counts, and no line of the old buffer
++  // is sent on it.
++  task automatic rise_credit_lines_waiting(input int low);
++    string       what;
++    int unsigned taken;
++    int          waited;
++
++    what = $sformatf("link, %0d-cycle drop with store lines waiting", low);
++    u_cache.store_policy = GRANT_HOLD;
++    queue_traffic(8);
++    waited = 0;
++    while (u_ops.busy() && waited < 600) begin
++      @(posedge vclk);
++      waited++;
++    end
++    vclk_cycles(60);
++    check(!u_ops.busy() && u_cache.expect_queue.size() > 0,
++          $sformatf("%s: %0d store lines wait at the fall, operations %0s", what, u_cache.expect_queue.size(),
++                    u_ops.busy() ? "still offered" : "all accepted"));
++
++    u_cache.link_down(1);
++    u_ops.flush();
++    u_cache.expect_queue.delete();
++    taken = u_cache.lines_taken;
++    rise_with_slot(low, what);
++    check(u_cache.fall_granted, $sformatf("%s: no store credit was sampled with the fall of lr_link_up", what));
++    check(u_cache.lines_taken == taken,
++          $sformatf("%s: %0d store lines of the dropped buffer sent after the rise", what, u_cache.lines_taken - taken));
++
++    queue_traffic(6);
++    wait_slot_lines(what);
++  endtask
++
++  // A drop in the middle of the start-up credits, or just after a load has
++  // freed rows whose credits are still going out
++  task automatic drop_in_credits(input int low, input bit after_load);
++    string what;
++    int    waited;
++    int    credits;
++
++    if (after_load) begin
++      what = $sformatf("link, %0d-cycle drop as a load frees its rows", low);
++    end else begin
++      what = $sformatf("link, %0d-cycle drop in the start-up credits", low);
++    end
++    u_cache.store_policy = GRANT_HOLD;
++    if (after_load) begin
++      credits = u_cache.credit_edges.size();
++      queue_traffic(8);
++      waited = 0;
++      while (u_cache.credit_edges.size() == credits && waited < 600) begin
++        @(posedge vclk);
++        waited++;
++      end
++      check(u_cache.credit_edges.size() > credits, $sformatf("%s: no row is freed", what));
++    end else begin
++      u_cache.link_down(0);
++      vclk_cycles(20);
++      u_cache.link_rise(1);
++      waited = 0;
++      while (u_cache.credits_since_up < 40 && waited < 200) begin
++        @(posedge vclk);
++        waited++;
++      end
++      check(u_cache.credits_since_up == 40,
++            $sformatf("%s: the drop comes after %0d start-up credits, 40 intended", what, u_cache.credits_since_up));
++    end
++    link_drop(low);
++    check_fresh_credits(what);
++    status_check(0, 1, what);
++  endtask
++
++  // The cache grants three credits in the cycles before the fall, so lines
++  // are due on them after it. None may leave after the fall edge, none of
++  // the lost buffer may leave on the credits granted with the rise, and the
++  // next traffic sends exactly its own lines.
++  task automatic drop_with_lines_due(input int low);
++    string       what;
++    int unsigned taken;
++    int unsigned granted;
++    int          waited;
++
++    what = $sformatf("link, %0d-cycle drop with store lines due", low);
++    u_cache.store_policy = GRANT_HOLD;
++    queue_traffic(8);
++    waited = 0;
++    while (u_ops.busy() && waited < 600) begin
++      @(posedge vclk);
++      waited++;
++    end
++    vclk_cycles(60);
++    check(u_cache.expect_queue.size() == 7,
++          $sformatf("%s: %0d store lines wait before the credits, 7 expected", what, u_cache.expect_queue.size()));
++
++    @(posedge vclk);
++    u_cache.grant_now = 3;
++    vclk_cycles(3);
++    u_cache.link_down(0);
++    u_ops.flush();
++    u_cache.expect_queue.delete();
++    taken   = u_cache.lines_taken;
++    granted = u_cache.grant_edge;
++
++    // seven credits from the rise on, as many as the next traffic uses
++    u_cache.grant_now = 7;
++    u_cache.link_rise(low);
++    check(granted + 1 == u_cache.fall_edge,
++          $sformatf("%s: the last credit before the fall is sampled at edge %0d, the fall at %0d", what, granted,
++                    u_cache.fall_edge));
++    check_fresh_credits(what);
++    check(u_cache.lines_taken == taken,
++          $sformatf("%s: %0d store lines sent after the rise with no operation accepted", what,
++                    u_cache.lines_taken - taken));
++    status_check(7, 1, what);
++
++    queue_traffic(6);
++    wait_slot_lines(what);
++    check(u_cache.lines_taken - taken == 7,
++          $sformatf("%s: %0d store lines after the rise, the 7 of the new traffic expected", what,
++                    u_cache.lines_taken - taken));
++    status_check(0, 1, what);
++  endtask
++
++  // op_valid stays high across a one-cycle drop. The quad accepts nothing
++  // after the fall edge until the start-up time has passed, operations
++  // accepted up to the fall leave no store line, and the traffic offered
++  // after the rise runs as the model expects. OPS counts every handshake,
++  // including one at the fall edge.
++  task automatic drop_with_ops_offered();
++    string        what;
++    int unsigned  accepted;
++    int unsigned  taken;
++    int unsigned  ops;
++    int unsigned  fall;
++    int unsigned  store;
++    int           waited;
++    int           early;
++
++    what = "link, 1-cycle drop with op_valid held high";
++    u_cache.store_policy = GRANT_FREE;
++    u_cache.store_depth  = 20;
++    write_register(REG_CTRL, 32'h3);
++    accepted = u_ops.accepted;
++    queue_traffic(9);
++
++    // The traffic opens with a store. The link falls at the edge after the
++    // second handshake, long before the store's line is due, and the third
++    // operation can be accepted there with a queue entry still free. Counts
++    // are read a quarter cycle after the edge, past the monitors.
++    waited = 0;
++    while (u_ops.accepted - accepted < 2 && waited < 300) begin
++      @(posedge vclk);
++      #(vclk_period / 4.0);
++      waited++;
++    end
++    u_cache.link_down(0);
++    u_cache.link_rise(1);
++    #(vclk_period / 4.0);
++    fall = u_cache.fall_edge;
++    check(u_ops.busy(), $sformatf("%s: op_valid is not held over the drop", what));
++    store = u_ops.accept_edge[u_ops.first_of(8'd9)];
++    check(store < fall && store + 4 >= fall,
++          $sformatf("%s: the store is accepted at edge %0d, the fall at %0d", what, store, fall));
++    u_ops.flush();
++    u_cache.expect_queue.delete();
++    taken = u_cache.lines_taken;
++    queue_traffic(8);
++    wait_idle(what);
++
++    early = u_ops.accepts_between(fall + 1, ready_edge);
++    check(early == 0, $sformatf("%s: %0d operations accepted from edge %0d, after the fall, to edge %0d", what, early,
++                                fall + 1, ready_edge - 1));
++    check(u_cache.lines_taken - taken == 7,
++          $sformatf("%s: %0d store lines after the drop, the 7 of the traffic offered after it expected", what,
++                    u_cache.lines_taken - taken));
++    counter(REG_OPS, ops);
++    check(ops == u_ops.accepted - accepted,
++          $sformatf("%s: OPS counts %0d operations, %0d handshakes", what, ops, u_ops.accepted - accepted));
++    write_register(REG_CTRL, 32'h2);
++    wait_credits(128, what);
++    status_check(20, 1, what);
++  endtask
++
    task automatic run_link();
      logic [31:0] status;
      int          after;
@@ -89,7 +343,7 @@
  
      u_cache.store_policy = GRANT_FREE;
      u_cache.store_depth  = 20;
-@@ -970,12 +1049,88 @@
+@@ -970,12 +1274,101 @@ module vpu_quad_tb;
      check(after >= DRAIN_TO_LINE_MIN,
            $sformatf("after a link restart the first store's line is sampled %0d edges after the drain, at least %0d expected",
                      after, DRAIN_TO_LINE_MIN));
@@ -141,6 +395,19 @@
 +      credit_at_fall(low, 0);
 +      credit_at_fall(low, 1);
 +    end
++
++    // short drops against store lines, credits and offered operations
++    for (int low = 1; low <= 2; low++) begin
++      rise_credit_lines_waiting(low);
++    end
++    for (int low = 1; low <= 2; low++) begin
++      drop_in_credits(low, 0);
++      drop_in_credits(low, 1);
++    end
++    for (int low = 1; low <= 2; low++) begin
++      drop_with_lines_due(low);
++    end
++    drop_with_ops_offered();
 +    check(u_cache.lr_credits == 128, $sformatf("link: %0d load-return credits at the end", u_cache.lr_credits));
    endtask
  
@@ -178,7 +445,7 @@
    task automatic run_chaining();
      int first;
      int last;
-@@ -998,9 +1153,19 @@
+@@ -998,9 +1391,19 @@ module vpu_quad_tb;
      run_segment(3, "chaining two producers");
      run_segment(4, "chaining late forwarded starts");
      run_segment(5, "chaining between every pair of pipes");
@@ -198,7 +465,7 @@
    endtask
  
    // ==========================================================================
-@@ -1578,7 +1743,7 @@
+@@ -1578,7 +1981,7 @@ module vpu_quad_tb;
      void'($value$plusargs("test=%s", test));
      limit = 40000;
      void'($value$plusargs("limit=%d", limit));
@@ -209,7 +476,7 @@
      u_ops.load_file({path, ".ops.hex"});
 --- a/tb/vpu_tb_cache.sv
 +++ b/tb/vpu_tb_cache.sv
-@@ -94,6 +94,16 @@
+@@ -94,6 +94,17 @@ module vpu_tb_cache
    bit          lr_drive         = 0;
    bit          st_drive         = 0;
  
@@ -221,12 +488,13 @@
 +  bit          up_sampled       = 0;
 +  int unsigned rise_edge        = 0;  // edge that sampled the latest rise
 +  int unsigned rise_grant_edge  = 0;  // first credit sampled from there on
++  int unsigned fall_edge        = 0;  // edge that sampled the latest fall
 +  bit          fall_granted     = 0;  // a credit was sampled with the latest fall
 +
    task automatic queue_lines(input logic [7:0] segment, input int limit = 4096);
      int queued;
      queued = 0;
-@@ -138,6 +148,25 @@
+@@ -138,6 +149,25 @@ module vpu_tb_cache
      end
    endtask
  
@@ -252,7 +520,7 @@
    // ==========================================================================
    // Drive on the falling edge
    // ==========================================================================
-@@ -156,6 +185,21 @@
+@@ -156,6 +186,21 @@ module vpu_tb_cache
      int index;
      bit send;
      bit free_line;
@@ -274,7 +542,7 @@
  
      lr_drive = 0;
      st_drive = 0;
-@@ -203,7 +247,9 @@
+@@ -203,7 +248,9 @@ module vpu_tb_cache
        st_drive = 1;
        stray_credits--;
      end
@@ -285,7 +553,7 @@
    end
  
    // ==========================================================================
-@@ -211,6 +257,18 @@
+@@ -211,6 +258,19 @@ module vpu_tb_cache
    // ==========================================================================
  
    always @(posedge vclk) begin
@@ -294,6 +562,7 @@
 +      rise_edge       = cycle;
 +      rise_grant_edge = 0;
 +    end else if (!up && up_sampled) begin
++      fall_edge    = cycle;
 +      fall_granted = st_credit;
 +    end
 +    if (up && st_credit && rise_grant_edge == 0) begin
@@ -304,3 +573,53 @@
      // the quad's side of the links
      if (up && st_link_up) begin
        quad_seen = 1;
+@@ -242,6 +302,9 @@ module vpu_tb_cache
+     end
+ 
+     // store lines
++    if (judge && link_quiet && !reset_quiet && (st_strb !== '0 || st_last !== 1'b0)) begin
++      report_error($sformatf("st_strb %08h and st_last %b are not zero after lr_link_up fell", st_strb, st_last));
++    end
+     if (st_valid && judge) begin
+       if (reset_quiet || link_quiet) begin
+         report_error($sformatf("st_valid is high %s", reset_quiet ? "in reset" : "after lr_link_up fell"));
+--- a/tb/vpu_tb_ops.sv
++++ b/tb/vpu_tb_ops.sv
+@@ -76,6 +76,7 @@ module vpu_tb_ops
+   int unsigned accepted  = 0;
+   int unsigned fma_count = 0;
+   int unsigned ready_low = 0;
++  int unsigned accept_edges [$];
+ 
+   task automatic queue_segment(input logic [7:0] segment);
+     for (int i = 0; i < record_count; i++) begin
+@@ -91,6 +92,16 @@ module vpu_tb_ops
+     current = -1;
+   endtask
+ 
++  // handshakes at edges from first up to last
++  function automatic int accepts_between(input int unsigned first, input int unsigned last);
++    int count;
++    count = 0;
++    foreach (accept_edges[i]) begin
++      count += int'(accept_edges[i] >= first && accept_edges[i] < last);
++    end
++    return count;
++  endfunction
++
+   function automatic bit busy();
+     return current >= 0 || pending.size() != 0;
+   endfunction
+@@ -132,10 +143,11 @@ module vpu_tb_ops
+       ready_low++;
+     end
+     if (judge && quiet && op_ready) begin
+-      report_error("op_ready is high in reset, or two edges after lr_link_up was low");
++      report_error("op_ready is high in reset, or after an edge that sampled lr_link_up low");
+     end
+     if (judge && op_valid && op_ready && current >= 0) begin
+       accept_edge[current] = cycle;
++      accept_edges.push_back(cycle);
+       accepted++;
+       if (is_fma(op_of(current))) begin
+         fma_count++;
