@@ -15,7 +15,9 @@ faults that they could show, each with its failing case. A second reading of
 the plan and the requirements later added cases C1 to C3, and the change to
 three pipes with whole-slice operand buffers was reviewed in the same way
 (T1 to T4). Nothing was run in any review. Every fix below is in the specification, and no requirement was
-eased.
+eased. A review of release 1.0's RTL against the interface document added
+cases E1 to E4, and each got a bench run before its fix, which ECO 1 made
+(run record r22).
 
 2 Findings
 ==========
@@ -154,6 +156,48 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - Both outlines follow from the synthesis of the frozen RTL with scan
        flops at 56% (plan, section 9.1).
      - the floorplan check and the targets' utilization of each partition
+   * - E1
+     - The cache leaves its reset after the quad and pulses ``st_credit`` in
+       the cycle in which it raises ``lr_link_up``. The flush, one register
+       behind the sampled link-up, clears the credit count in the cycle that
+       counts the credit, so the credit is lost. With one slot the store link
+       deadlocks.
+     - high
+     - The credit count clears on the sampled ``lr_link_up``, which is taken
+       at the same edge as the credit, and only reads that go take a credit.
+     - ``test=link``: the credit in the rise cycle at start-up, after a drop in
+       mid-traffic and after drops of one and two cycles
+   * - E2
+     - An FMA at the sequencer's reach with a late third word, followed by four
+       32-element stores with a nonzero offset, might start the fourth store
+       past the read table's 40 columns, and might be the input that reaches
+       column 35 (mutant quad 21).
+     - medium
+     - Open. No fault was shown, so nothing was changed. The nearest chain that the cycle model finds starts
+       the fourth store 36 cycles after its decision and reads column 29 at
+       most, and no legal input found reaches the case as stated.
+     - ``test=chaining`` segment 7 (store chain behind a late FMA, checked
+       against the model and the assertion ``start_in_reach``)
+   * - E3
+     - The flush lags the pin by two edges, so after a drop of one or two
+       cycles a ``lr_credit`` pulse, a store line or an ``op_ready`` of the
+       old epoch reaches a cache that has left its reset. It then counts 129
+       or 130 load-return credits for 128 rows, gets a line without a credit,
+       or sees an operation accepted that the flush drops.
+     - high
+     - The edge that samples ``lr_link_up`` low stops ``lr_credit``, the store
+       link's output registers and ``op_ready``, through the pin and its
+       sampled register together.
+     - ``test=link``: drops of one and two cycles during start-up credits,
+       while store lines leave and with ``op_valid`` held; the bench's
+       link-quiet monitor from the sampling edge
+   * - E4
+     - An FMA accepted at the edge that samples ``lr_link_up`` low is dropped
+       but counted in ``FMAS``.
+     - low
+     - Stated in the interface's register section. The counters are for
+       performance only.
+     - none
 
 3 Checked and found sound
 =========================
