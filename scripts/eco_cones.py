@@ -518,6 +518,8 @@ def main():
 
     lines.append("")
     for key in changed:
+        if not key.startswith("reg:") or not key.endswith("/D"):
+            continue
         base = key[len("reg:"):].rsplit("/", 1)[0]
         net = patched.endpoints[key]
         if net in leaf_index:
