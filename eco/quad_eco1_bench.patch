@@ -1,27 +1,11 @@
 --- a/tb/vpu_quad_tb.sv
 +++ b/tb/vpu_quad_tb.sv
-@@ -67,23 +67,38 @@ module vpu_quad_tb;
+@@ -67,23 +67,21 @@
        vrst_high_edges <= 0;
        vrst_low_edges  <= vrst_low_edges + 1;
      end
 -    link_up_1 <= lr_link_up;
-+  end
-+
-+  // A run that moves lr_link_up in the time step of an edge races the quad's
-+  // sample, so that edge counts as sampling it high: the later edge for a
-+  // fall and the earlier one for a rise. Samples 1 ps after each edge show
-+  // such a change.
-+  logic link_before_edge = 1'b0;
-+
-+  always @(negedge vclk) begin
-+    #0.001;
-+    link_before_edge = lr_link_up;
-+  end
-+
-+  always @(posedge vclk) begin
-+    #0.001;
-+    link_up_1 <= lr_link_up || link_before_edge;
-     link_up_2 <= link_up_1;
+-    link_up_2 <= link_up_1;
    end
  
    // The synchronizer releases the domain at the third edge after vrst_n
@@ -44,7 +28,31 @@
  
    // edge of the vclk domain's release after each rise of vrst_n
    realtime vclk_release_time = 0;
-@@ -878,9 +893,298 @@ module vpu_quad_tb;
+@@ -161,6 +159,23 @@
+   logic [31:0]  ahb_hrdata;
+   logic [15:0]  scan_out;
+ 
++  // A run that moves lr_link_up in the time step of an edge races the quad's
++  // sample, so that edge counts as sampling it high: the later edge for a
++  // fall and the earlier one for a rise. Samples 1 ps after each edge show
++  // such a change.
++  logic link_before_edge = 1'b0;
++
++  always @(negedge vclk) begin
++    #0.001;
++    link_before_edge = lr_link_up;
++  end
++
++  always @(posedge vclk) begin
++    #0.001;
++    link_up_1 <= lr_link_up || link_before_edge;
++    link_up_2 <= link_up_1;
++  end
++
+   vpu_quad dut (
+     .vclk          (vclk),
+     .hclk          (hclk),
+@@ -878,9 +893,298 @@
      status_check(u_cache.store_depth, 1, "link start-up");
    endtask
  
@@ -343,7 +351,7 @@
  
      u_cache.store_policy = GRANT_FREE;
      u_cache.store_depth  = 20;
-@@ -970,12 +1274,101 @@ module vpu_quad_tb;
+@@ -970,12 +1274,101 @@
      check(after >= DRAIN_TO_LINE_MIN,
            $sformatf("after a link restart the first store's line is sampled %0d edges after the drain, at least %0d expected",
                      after, DRAIN_TO_LINE_MIN));
@@ -445,7 +453,7 @@
    task automatic run_chaining();
      int first;
      int last;
-@@ -998,9 +1391,19 @@ module vpu_quad_tb;
+@@ -998,9 +1391,19 @@
      run_segment(3, "chaining two producers");
      run_segment(4, "chaining late forwarded starts");
      run_segment(5, "chaining between every pair of pipes");
@@ -465,7 +473,7 @@
    endtask
  
    // ==========================================================================
-@@ -1578,7 +1981,7 @@ module vpu_quad_tb;
+@@ -1578,7 +1981,7 @@
      void'($value$plusargs("test=%s", test));
      limit = 40000;
      void'($value$plusargs("limit=%d", limit));
@@ -476,7 +484,7 @@
      u_ops.load_file({path, ".ops.hex"});
 --- a/tb/vpu_tb_cache.sv
 +++ b/tb/vpu_tb_cache.sv
-@@ -94,6 +94,17 @@ module vpu_tb_cache
+@@ -94,6 +94,17 @@
    bit          lr_drive         = 0;
    bit          st_drive         = 0;
  
@@ -494,7 +502,7 @@
    task automatic queue_lines(input logic [7:0] segment, input int limit = 4096);
      int queued;
      queued = 0;
-@@ -138,6 +149,25 @@ module vpu_tb_cache
+@@ -138,6 +149,25 @@
      end
    endtask
  
@@ -520,7 +528,7 @@
    // ==========================================================================
    // Drive on the falling edge
    // ==========================================================================
-@@ -156,6 +186,21 @@ module vpu_tb_cache
+@@ -156,6 +186,21 @@
      int index;
      bit send;
      bit free_line;
@@ -542,7 +550,7 @@
  
      lr_drive = 0;
      st_drive = 0;
-@@ -203,7 +248,9 @@ module vpu_tb_cache
+@@ -203,7 +248,9 @@
        st_drive = 1;
        stray_credits--;
      end
@@ -553,7 +561,7 @@
    end
  
    // ==========================================================================
-@@ -211,6 +258,19 @@ module vpu_tb_cache
+@@ -211,6 +258,19 @@
    // ==========================================================================
  
    always @(posedge vclk) begin
@@ -573,7 +581,7 @@
      // the quad's side of the links
      if (up && st_link_up) begin
        quad_seen = 1;
-@@ -242,6 +302,9 @@ module vpu_tb_cache
+@@ -242,6 +302,9 @@
      end
  
      // store lines
@@ -585,7 +593,7 @@
          report_error($sformatf("st_valid is high %s", reset_quiet ? "in reset" : "after lr_link_up fell"));
 --- a/tb/vpu_tb_ops.sv
 +++ b/tb/vpu_tb_ops.sv
-@@ -76,6 +76,7 @@ module vpu_tb_ops
+@@ -76,6 +76,7 @@
    int unsigned accepted  = 0;
    int unsigned fma_count = 0;
    int unsigned ready_low = 0;
@@ -593,7 +601,7 @@
  
    task automatic queue_segment(input logic [7:0] segment);
      for (int i = 0; i < record_count; i++) begin
-@@ -91,6 +92,16 @@ module vpu_tb_ops
+@@ -91,6 +92,16 @@
      current = -1;
    endtask
  
@@ -610,7 +618,7 @@
    function automatic bit busy();
      return current >= 0 || pending.size() != 0;
    endfunction
-@@ -132,10 +143,11 @@ module vpu_tb_ops
+@@ -132,10 +143,11 @@
        ready_low++;
      end
      if (judge && quiet && op_ready) begin
