@@ -16,7 +16,9 @@ hardened lane (``vpu_lane``, 92.88 x 140.40 um) east of it. Its ports and
 their behaviour are specified in the interface document, and its partition,
 budgets and floorplan in the plan. The chip places 128 quads.
 
-Figures below name the run that produced them. Every timing, power and drop
+Release 1.1 is the quad of release 1.0 after ECO 1, a functional change of
+20 registers in the strip made on release 1.0's routed layout (section 10).
+The lane is the same. Figures below name the run that produced them. Every timing, power and drop
 figure that involves the memories is an estimate, because the memories have
 a typical timing view only, and their power is that of the kit's Liberty
 model at the workload (4.5 mW on average) with an estimated 1.5 mW added.
@@ -26,7 +28,7 @@ model at the workload (4.5 mW on average) with an estimated 1.5 mW added.
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 databases of both levels, and ``make signoff`` calls it after the sign-off
-runs. None of the views is committed. The table lists them.
+runs, with the quad after ECO 1 (``HANDOFF_QUAD=build/eco1``). None of the views is committed. The table lists them.
 
 ===========================  =======================================================  ================
 File                         Contents                                                 Written by
@@ -61,10 +63,11 @@ maximum delays and the hold exceptions between the two clocks), and these
 must be taken from the SDC files.
 
 ``MANIFEST`` in the same folder lists each file with its size and SHA-256.
-The views of release 1.0 come from its release run r21 of commit f808a50.
-The figures of these notes are quoted from the first release run, r19 of
-commit 9d9d0d1, which gave the same figures and the same views (its record
-lists the files and their sizes). The supply pins of the
+The views of release 1.1 come from its release run r23, and those of
+release 1.0 from its release run r21 of commit f808a50. Most figures of these
+notes are quoted from release 1.0's first release run, r19 of commit
+9d9d0d1, because ECO 1 left them unchanged to the last digit (run record
+r22). Those that it moved name run r22. The supply pins of the
 abstract and the models are made from the M9 straps in the same session,
 because the grid has no terminals of its own.
 
@@ -201,19 +204,21 @@ synchronizers. Both must be low in functional operation. Shift is timed at
 The quad's port delays are 625 ps for ``op_``, 800 ps for ``ahb_`` and
 680 ps for ``lr_`` and ``st_``, derived in section 12 of the plan. Every
 such port is registered directly except the AHB-Lite select, transfer and
-ready inputs (interface document, section 7.3). The bus plan between the
+ready inputs (interface document, section 7.3) and ``lr_link_up``, which
+also gates the link outputs and ``op_ready`` (interface document, section
+4). The bus plan between the
 strip and the lanes, with each bus's flat slack, is section 8 of the plan.
 
 The table gives the worst figures of the SS Liberty model for each port
-group, from the read-back of run r19.
+group, from the read-back of the quad after ECO 1 (run r22).
 
 =========  ======================================  ==========  ==========
 Group      Worst figure at SS                      Figure, ps  Room, ps
 =========  ======================================  ==========  ==========
-``op_``    setup at ``op_valid``                   407.0       585
+``op_``    setup at ``op_valid``                   471.3       585
 ``ahb_``   setup at ``ahb_haddr[11]``              439.4       1,140
-``lr_``    setup                                   299.8       530
-``st_``    clock-to-output at ``st_link_up``       251.5       530
+``lr_``    setup at ``lr_link_up``                 393.8       530
+``st_``    clock-to-output at ``st_link_up``       328.2       530
 =========  ======================================  ==========  ==========
 
 A figure counts from the mean register clock edge, as the budgets do. The
@@ -239,6 +244,40 @@ The views and the figures above have these limits.
 * The drop figures hold for the bump positions of ``signoff/quad_power.toml``
   only.
 * Six mutants survive the benches and have no proof (lane 91, 105, 106,
-  quad 21, 28, 108). Run record r20 lists them with their analysis.
+  quad 21, 28, 108 in release 1.0's numbering). Run record r20 lists them
+  with their analysis, and run record r22 gives their numbers after ECO 1.
 * Hold margins are small: +7.8 ps in the lane at FF and +7.8 ps in flat
   timing across both levels (run r19).
+
+10 Erratum of release 1.0
+=========================
+
+Release 1.0 mishandles the cycles around a change of ``lr_link_up``. A cache
+built to the interface document meets these faults with release 1.0's views:
+
+* A store credit pulsed in the cycle in which ``lr_link_up`` rises is lost.
+  The quad holds no credit for it, so the cache keeps that slot reserved,
+  and with one slot the store link deadlocks.
+* After the edge that samples ``lr_link_up`` low, ``lr_credit`` can pulse
+  and a store line can leave for up to two more cycles. After a drop of one
+  or two cycles they reach a cache that has already left its reset, which
+  then counts up to 130 load-return credits for 128 rows, or receives a line
+  for which it granted no credit.
+* After a drop of one cycle ``op_ready`` is still high in the cycle in which
+  ``lr_link_up`` is high again, and the operation accepted then is dropped.
+
+With release 1.0, a cache avoids all three if it grants its first store
+credit one cycle after it raises ``lr_link_up``, holds ``lr_link_up`` low for
+at least three cycles, and ignores ``lr_credit`` and ``st_valid`` while it is
+in reset.
+
+Release 1.1 changes nothing at the ports. The pins, their edges, layers and
+order, the outline, the clock tree, the budgets and the place of every
+cell of release 1.0 that remains are kept. In the views, the netlist, the parasitics and
+the GDS of the quad hold the 62 cells added and lack the 60 removed in the
+strip. The Liberty models show ``lr_link_up`` reaching output registers
+through logic, with a setup of 393.8 ps at SS against 299.8 ps for the
+worst ``lr_`` input of release 1.0, inside the room of 530 ps. The lane's
+views are those of release 1.0. The interface document states the new
+behaviour in sections 4 and 5, and run record r22 gives the cause, the
+patch and the figures.
