@@ -49,6 +49,8 @@ r20    99fd15e     both    mutant proofs    ..        ..          ..        ..  
 r21    f808a50     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0         0      5,466.6          release 1.0, --release, clean clone
 r21    f808a50     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  0         0      7,652.7          release 1.0, own checks, hand-off views
 r22    1252803     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  ..        0      7,652.9          ECO 1: 62 cells in, 60 out, none moved
+r23    54d748f     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0         0      5,466.6          release 1.1, --release, clean clone
+r23    54d748f     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  ..        0      7,652.9          release 1.1, ECO'd quad, hand-off views
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the
