@@ -246,87 +246,92 @@ read-back-negative:
 	@BUILD='$(BUILD)' python3 scripts/read_back.py --views $(HANDOFF) --negative $(BUILD)/read_back_negative
 
 # ============================================================================
-# ECO 1 of the quad: sources
+# ECO of the routed quad
 # ============================================================================
 
-# The RTL and bench of release 1.0 stay as they are, so the rules above still
-# rebuild its databases. The ECO's RTL and bench are copies in build with the
-# patches of eco/ applied. ECO_RTL_PATCHES= builds the ECO bench around the
-# RTL of release 1.0.
-ECO               := $(BUILD)/eco1
-ECO_SRC           := $(ECO)/src
-ECO_RTL_PATCHES   ?= $(wildcard eco/quad_eco1_rtl.patch)
-ECO_BENCH_PATCHES ?= $(wildcard eco/quad_eco1_bench.patch)
+# An ECO leaves the RTL, the bench and the layout scripts as they are, so the
+# rules above still rebuild the released databases. ECO=NAME takes its RTL and
+# bench changes from eco/NAME_rtl.patch and eco/NAME_bench.patch, and its new
+# test inputs from eco/NAME_cases, applied to copies in build/NAME/src.
+.PHONY: eco-sources eco-synth eco-layout eco-frozen own-checks-eco
+
+ifneq ($(ECO),)
+
+ECO_NAME          := $(ECO)
+ECO_BUILD         := $(BUILD)/$(ECO_NAME)
+ECO_SRC           := $(ECO_BUILD)/src
+ECO_RTL_PATCHES   ?= $(wildcard eco/$(ECO_NAME)_rtl.patch)
+ECO_BENCH_PATCHES ?= $(wildcard eco/$(ECO_NAME)_bench.patch)
 ECO_RTL           := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(QUAD_RTL))
 
-.PHONY: eco-sources
 eco-sources: $(ECO_SRC)/done
+eco-synth: $(ECO_BUILD)/synth.v
+eco-layout: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
 
-# The bench reads its cases from build/eco1/src/cases: those of release 1.0
-# with eco/cases laid over them.
-$(ECO)/stamps/src: $(shell find rtl tb tests/cases eco/cases -type f 2>/dev/null | sort) $(ECO_RTL_PATCHES) \
-                   $(ECO_BENCH_PATCHES) FORCE ; $(stamp)
+# ECO sources
 
-$(ECO_SRC)/done: $(ECO)/stamps/src
+$(ECO_BUILD)/stamps/src: $(shell find rtl tb tests/cases $(wildcard eco/$(ECO_NAME)_cases) -type f 2>/dev/null | sort) \
+                         $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES) FORCE ; $(stamp)
+
+$(ECO_SRC)/done: $(ECO_BUILD)/stamps/src
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
 	@for patch in $(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES); do \
 	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	@cp -r tests/cases $(ECO_SRC)/cases && cp eco/cases/* $(ECO_SRC)/cases/
+	@cp -r tests/cases $(ECO_SRC)/cases && { [ ! -d eco/$(ECO_NAME)_cases ] || cp eco/$(ECO_NAME)_cases/* $(ECO_SRC)/cases/; }
 	@echo "$(ECO_RTL_PATCHES) $(ECO_BENCH_PATCHES)" > $@
 
-$(ECO_RTL): $(ECO_SRC)/done ;
+# ECO synthesis, with the frozen script and constraints
 
-# ============================================================================
-# ECO 1 of the quad: synthesis
-# ============================================================================
+$(ECO_BUILD)/stamps/synth: $(ECO_BUILD)/stamps/src constraints/quad.sdc constraints/quad_func.sdc tools/synth.tcl \
+                           tools/tools.mk FORCE ; $(stamp)
 
-# The frozen synthesis script and constraints, on the patched RTL.
-.PHONY: eco-synth
-eco-synth: $(ECO)/synth.v
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/stamps/synth $(ECO_SRC)/done $(QUAD)/stamps/lane_views
+	@mkdir -p $(ECO_BUILD)/synth
+	$(call timed,$(ECO_BUILD)/logs/synth,$(call synthesize,vpu_quad,$(ECO_BUILD),constraints/quad_func.sdc,$(ECO_RTL),$(MEMORY) $(VIEWS)/vpu_lane_SS.lib,$(MEMORY_LEF) $(VIEWS)/vpu_lane.lef,vpu_lane))
 
-$(ECO)/stamps/synth: $(ECO)/stamps/src constraints/quad.sdc constraints/quad_func.sdc tools/synth.tcl tools/tools.mk FORCE ; $(stamp)
-
-$(ECO)/synth.v: $(ECO)/stamps/synth $(ECO_SRC)/done $(QUAD)/stamps/lane_views
-	@mkdir -p $(ECO)/synth
-	$(call timed,$(ECO)/logs/synth,$(call synthesize,vpu_quad,$(ECO),constraints/quad_func.sdc,$(ECO_RTL),$(MEMORY) $(VIEWS)/vpu_lane_SS.lib,$(MEMORY_LEF) $(VIEWS)/vpu_lane.lef,vpu_lane))
-
-# ============================================================================
-# ECO 1 of the quad: layout
-# ============================================================================
-
-# The patched netlist's changed cones go into the routed quad of release 1.0,
-# with every start cell in place, and the result is routed incrementally.
-.PHONY: eco-layout
-eco-layout: $(ECO)/final.gds $(ECO)/final.png
-
+# ECO layout. The patched netlist's changed cones go into the routed quad,
+# with every start cell in place, and are routed incrementally.
 ECO_FLOW := flow/common.tcl tools/layout_options.tcl flow/quad/settings.tcl constraints/quad.sdc constraints/quad_func.sdc
 
-$(ECO)/stamps/cones: scripts/eco_cones.py FORCE ; $(stamp)
-$(ECO)/stamps/eco:   flow/eco.tcl $(ECO_FLOW) FORCE ; $(stamp)
-$(ECO)/stamps/final: flow/final.tcl $(ECO_FLOW) FORCE ; $(stamp)
+$(BUILD)/%/stamps/cones: scripts/eco_cones.py FORCE ; $(stamp)
+$(BUILD)/%/stamps/eco:   flow/eco.tcl $(ECO_FLOW) FORCE ; $(stamp)
 
-$(ECO)/eco_patch.tcl: $(QUAD)/synth.v $(ECO)/synth.v $(ECO)/stamps/cones
-	python3 scripts/eco_cones.py --frozen $(QUAD)/synth.v --patched $(ECO)/synth.v --liberty $(SYNTH_LIBS) \
-	  --macro-liberty $(MEMORY) $(VIEWS)/vpu_lane_SS.lib --prefix eco1_ --tcl $@ --report $(ECO)/eco_cones.json
+$(ECO_BUILD)/eco_patch.tcl: $(QUAD)/synth.v $(ECO_BUILD)/synth.v $(ECO_BUILD)/stamps/cones
+	python3 scripts/eco_cones.py --frozen $(QUAD)/synth.v --patched $(ECO_BUILD)/synth.v --liberty $(SYNTH_LIBS) \
+	  --macro-liberty $(MEMORY) $(VIEWS)/vpu_lane_SS.lib --prefix $(ECO_NAME)_ --tcl $@ --report $(ECO_BUILD)/eco_cones.json
 
-$(ECO)/8_route.odb: $(QUAD)/8_route.odb $(ECO)/eco_patch.tcl $(ECO)/stamps/eco
-	@mkdir -p $(ECO)/logs
-	$(call timed,$(ECO)/logs/eco,$(call layout,quad,$(ECO),flow/eco.tcl,$(ECO)/logs/eco.log,LANE_VIEWS='$(VIEWS)' ECO_START='$(QUAD)/8_route.odb' ECO_PATCH='$(ECO)/eco_patch.tcl' ECO_PREFIX=eco1_))
-	@grep -E '^eco:' $(ECO)/logs/eco.log
+$(ECO_BUILD)/8_route.odb: $(QUAD)/8_route.odb $(ECO_BUILD)/eco_patch.tcl $(ECO_BUILD)/stamps/eco
+	@mkdir -p $(ECO_BUILD)/logs
+	$(call timed,$(ECO_BUILD)/logs/eco,$(call layout,quad,$(ECO_BUILD),flow/eco.tcl,$(ECO_BUILD)/logs/eco.log,LANE_VIEWS='$(VIEWS)' ECO_START='$(QUAD)/8_route.odb' ECO_PATCH='$(ECO_BUILD)/eco_patch.tcl' ECO_PREFIX=$(ECO_NAME)_))
+	@grep -E '^eco:' $(ECO_BUILD)/logs/eco.log
 
-$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/8_route.odb $(ECO)/stamps/final
-	$(call timed,$(ECO)/logs/9_final,$(call layout,quad,$(ECO),flow/final.tcl,$(ECO)/logs/9_final.log,LANE_VIEWS='$(VIEWS)'))
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/8_route.odb $(BUILD)/$(ECO_NAME)/stamps/final
+	$(call timed,$(ECO_BUILD)/logs/9_final,$(call layout,quad,$(ECO_BUILD),flow/final.tcl,$(ECO_BUILD)/logs/9_final.log,LANE_VIEWS='$(VIEWS)'))
 
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def $(BUILD)/$(ECO_NAME)/stamps/gds $(LANE)/final.gds
+	$(call stream,$(ECO_NAME),vpu_quad,$(VIEWS)/vpu_lane.lef,--block vpu_lane=$(LANE)/final.gds)
 
-# The frozen check's exceptions are the gates that the ECO removed. After a
-# change to the patch, this writes them again for commit.
-.PHONY: eco-frozen
-eco-frozen: $(ECO)/8_route.odb
-	python3 scripts/eco_frozen.py --summary $(ECO)/reports/eco_summary.txt --out signoff/quad_eco1_frozen.toml
+# The frozen check's exceptions of the ECO's sign-off configuration are the
+# gates that the ECO removed. After a change to the patch, this writes them
+# again for commit.
+eco-frozen: $(ECO_BUILD)/8_route.odb
+	python3 scripts/eco_frozen.py --summary $(ECO_BUILD)/reports/eco_summary.txt --out signoff/$(ECO_NAME)_frozen.toml
 
-$(ECO)/final.gds: $(ECO)/final.def $(ECO)/stamps/gds $(LANE)/final.gds
-	$(call stream,eco1,vpu_quad,$(VIEWS)/vpu_lane.lef,--block vpu_lane=$(LANE)/final.gds)
+# The same checks on a quad after an ECO: its sign-off run's netlist and
+# parasitics, its patched RTL, and its design file (designs/NAME.json).
+.PHONY: own-checks-eco
+own-checks-eco: $(ECO_SRC)/done
+	@$(MAKE) --no-print-directory own-checks QUAD_NETLIST='$(BUILD)/signoff/$(ECO_NAME)/layout/final.v' \
+	  QUAD_DEF='$(ECO_BUILD)/final.def' QUAD_SPEF_SS='$(BUILD)/signoff/$(ECO_NAME)/parasitics/SS.spef' \
+	  QUAD_SPEF_FF='$(BUILD)/signoff/$(ECO_NAME)/parasitics/FF.spef' QUAD_RTL='$(ECO_RTL)' QUAD_DESIGN=designs/$(ECO_NAME).json
+
+else
+
+eco-sources eco-synth eco-layout eco-frozen own-checks-eco:
+	@echo "$@: ECO=NAME names the patches in eco/, for example make eco-layout ECO=quad_eco2"; exit 2
+
+endif
 
 # ============================================================================
 # Layout pictures
@@ -345,10 +350,10 @@ $(QUAD)/final.png: PICTURE_TOP := vpu_quad
 $(QUAD)/final.png: PICTURE_WIDTH := 900
 $(QUAD)/final.png: PICTURE_BLOCKS = --lef $(VIEWS)/vpu_lane.lef --block vpu_lane=$(LANE)/final.def
 $(QUAD)/final.png: $(LANE)/final.def
-$(ECO)/final.png: PICTURE_TOP := vpu_quad
-$(ECO)/final.png: PICTURE_WIDTH := 900
-$(ECO)/final.png: PICTURE_BLOCKS = --lef $(VIEWS)/vpu_lane.lef --block vpu_lane=$(LANE)/final.def
-$(ECO)/final.png: $(LANE)/final.def
+$(BUILD)/$(or $(ECO),eco)/final.png: PICTURE_TOP := vpu_quad
+$(BUILD)/$(or $(ECO),eco)/final.png: PICTURE_WIDTH := 900
+$(BUILD)/$(or $(ECO),eco)/final.png: PICTURE_BLOCKS = --lef $(VIEWS)/vpu_lane.lef --block vpu_lane=$(LANE)/final.def
+$(BUILD)/$(or $(ECO),eco)/final.png: $(LANE)/final.def
 
 $(BUILD)/%/final.png: $(BUILD)/%/final.def $(BUILD)/%/stamps/picture
 	@$(LAYOUT_PYTHON) scripts/picture.py --def $< --top $(PICTURE_TOP) --png $@ --width $(PICTURE_WIDTH) \
@@ -481,16 +486,6 @@ own-checks:
 	  $(CHECKS)/lane_latencies.txt $(CHECKS)/targets.txt $(CHECKS)/lane_workload.txt | tee $(CHECKS)/own_checks.txt; \
 	exit $$status
 
-# The same checks on the quad after ECO 1: its sign-off run's netlist and
-# parasitics, its patched RTL, and its bench.
-ECO_SIGNOFF := $(BUILD)/signoff/quad_eco1
-
-.PHONY: own-checks-eco
-own-checks-eco: $(ECO_SRC)/done
-	@$(MAKE) --no-print-directory own-checks QUAD_NETLIST='$(ECO_SIGNOFF)/layout/final.v' QUAD_DEF='$(ECO)/final.def' \
-	  QUAD_SPEF_SS='$(ECO_SIGNOFF)/parasitics/SS.spef' QUAD_SPEF_FF='$(ECO_SIGNOFF)/parasitics/FF.spef' \
-	  QUAD_RTL='$(ECO_RTL)' QUAD_DESIGN=designs/quad_eco1.json
-
 # ============================================================================
 # Sign-off of both levels, outside continuous integration
 # ============================================================================
@@ -501,19 +496,11 @@ own-checks-eco: $(ECO_SRC)/done
 SIGNOFF_JOBS  ?= 12
 SIGNOFF_FLAGS ?= --release
 
-# The release is the quad after ECO 1, and its views are written from it.
-.PHONY: signoff signoff-quad
-signoff: final-lane final-quad eco-layout
+.PHONY: signoff
+signoff: final-lane final-quad
 	status=0; \
 	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/quad_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) handoff HANDOFF_QUAD='$(ECO)' || status=1; \
-	exit $$status
-
-# The quad of release 1.0, as it was signed off
-signoff-quad: final-lane final-quad
-	status=0; \
 	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

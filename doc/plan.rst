@@ -659,7 +659,10 @@ uncertainty 10 ps. Derates are 5% on cells and nets and 10% on the memories,
 which have a typical view only. The quad's port delays are 625 ps for ``op_``,
 800 ps for ``ahb_`` and 680 ps for ``lr_`` and ``st_``, and every such port is
 registered directly except the AHB select, transfer and ready inputs (interface
-document, section 7.3). Synthesis uses LVT and RVT, and SLVT only where a path
+document, section 7.3) and ``lr_link_up``. The link input also reaches the
+link output registers, the load-return credit and ``op_ready`` through one AND
+gate with its own sampled copy (interface document, section 4), within the
+same 680 ps input budget. Synthesis uses LVT and RVT, and SLVT only where a path
 needs it, at most 35% of cells per level. Long paths are fixed in the RTL
 until placed timing at SS, with scan flops, clock gates, OCV and uncertainty
 in, is within 5% of the period (no worse than -62 ps).

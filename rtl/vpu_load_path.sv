@@ -8,6 +8,7 @@ module vpu_load_path
   input  logic               clk,
   input  logic               rst_n,
   input  logic               flush,
+  input  logic               link_stays,
   input  logic               scan_en,
 
   // load-return link
@@ -70,6 +71,7 @@ module vpu_load_path
     .clk              (clk),
     .rst_n            (rst_n),
     .flush            (flush),
+    .link_stays       (link_stays),
     .line_valid       (lr_valid_q),
     .line_tag         (lr_tag_q),
     .line_write       (line_write),

@@ -8,6 +8,7 @@ module vpu_load_rows
   input  logic               clk,
   input  logic               rst_n,
   input  logic               flush,
+  input  logic               link_stays,
 
   // registered link input
   input  logic               line_valid,
@@ -152,7 +153,7 @@ module vpu_load_rows
       freed_q       <= free ? free_lines : 3'd0;
       owed_q        <= owed_q + {5'd0, freed_q} - {7'd0, due};
       outstanding_q <= outstanding_q + {7'd0, due} - {7'd0, offered};
-      credit_q      <= due;
+      credit_q      <= due && link_stays;
     end
   end
 

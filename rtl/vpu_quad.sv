@@ -98,6 +98,13 @@ module vpu_quad
 
   assign st_link_up = st_link_up_q;
 
+  // The outputs that grant or send on a link stop at the edge that samples
+  // lr_link_up low, since flush follows it by two edges and a cache may
+  // leave its reset within them.
+  logic link_stays;
+
+  assign link_stays = lr_link_up && lr_link_up_q;
+
   // ==========================================================================
   // Lane reset stations
   // ==========================================================================
@@ -124,7 +131,7 @@ module vpu_quad
     .clk            (vclk),
     .rst_n          (rst_n),
     .flush          (flush),
-    .link_up        (lr_link_up_q),
+    .link_up        (link_stays),
     .op_valid       (op_valid),
     .op_data        (op_data),
     .op_ready       (op_ready),
@@ -201,6 +208,7 @@ module vpu_quad
     .clk              (vclk),
     .rst_n            (rst_n),
     .flush            (flush),
+    .link_stays       (link_stays),
     .scan_en          (scan_en),
     .lr_valid         (lr_valid),
     .lr_tag           (lr_tag),
@@ -232,6 +240,8 @@ module vpu_quad
     .clk           (vclk),
     .rst_n         (rst_n),
     .flush         (flush),
+    .link_up       (lr_link_up_q),
+    .link_stays    (link_stays),
     .scan_en       (scan_en),
     .st_reserve    (st_reserve),
     .st_offset     (st_offset),

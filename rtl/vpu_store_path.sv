@@ -8,6 +8,8 @@ module vpu_store_path
   input  logic               clk,
   input  logic               rst_n,
   input  logic               flush,
+  input  logic               link_up,
+  input  logic               link_stays,
   input  logic               scan_en,
 
   // sequencer
@@ -252,8 +254,8 @@ module vpu_store_path
     end
   end
 
-  // The counters see flush through their reset alone, so their updates use
-  // the read term without it.
+  // The line counters see flush through their reset alone, so their updates
+  // use the read term without it.
   logic read_due;
 
   assign credit_in   = credit_q && st_link_up;
@@ -262,13 +264,17 @@ module vpu_store_path
   assign read_go     = read_due && !flush;
 
   // The held count saturates at 255, so a cache that grants more than 255
-  // unused credits loses the excess.
+  // unused credits loses the excess. It clears on the sampled lr_link_up,
+  // taken at the same edge as the credit, and not on flush, which lags it by
+  // a cycle. A credit in the cycle that lr_link_up rises therefore counts,
+  // and one in the cycle it falls is dropped. Since flush no longer clears
+  // the count, only reads that go take a credit.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || !st_link_up) begin
+    if (!rst_n || !link_up || !st_link_up) begin
       credits_q <= '0;
-    end else if (credit_in && !read_due) begin
+    end else if (credit_in && !read_go) begin
       credits_q <= (credits_q == 8'hFF) ? credits_q : credits_q + 8'd1;
-    end else if (!credit_in && read_due) begin
+    end else if (!credit_in && read_go) begin
       credits_q <= credits_q - 8'd1;
     end
   end
@@ -319,10 +325,10 @@ module vpu_store_path
       st_strobe_q <= '0;
       st_last_q   <= 1'b0;
     end else begin
-      st_valid_q  <= read_q;
+      st_valid_q  <= read_q && link_stays;
       st_data_q   <= read_data;
-      st_strobe_q <= read_q ? read_strobe_q : 8'd0;
-      st_last_q   <= read_last_q;
+      st_strobe_q <= (read_q && link_stays) ? read_strobe_q : 8'd0;
+      st_last_q   <= read_last_q && link_stays;
     end
   end
 

@@ -36,13 +36,6 @@ signoff_step() {
 # Steps, in four groups that run side by side
 # ============================================================================
 
-# The quad's function checks run on its RTL after ECO 1 (patched copies in
-# build/eco1/src, made once ahead of the groups). The quad of release 1.0
-# keeps its lock and bench.
-pre_group() {
-  step eco-sources     make eco-sources
-}
-
 # Function checks, the quad's mutants and the layout flow share no files, so
 # each group keeps its own order and the groups run at once. Thread counts
 # are fixed, so that runs repeat, and add up to the machine's 15 cores. The
@@ -50,18 +43,17 @@ pre_group() {
 function_group() {
   step lock            signoff lock
   step model           python3 -m unittest model/test_model.py
-  step function-quad   signoff_step build/ci/function-quad signoff/quad.toml --only lock,design,bench -j 2 --out build/ci/signoff/quad
-  step function-eco1   signoff_step build/ci/function-eco1 signoff/quad_eco1.toml --only lock,design,bench,coverage -j 2 --out build/ci/signoff/quad_eco1
+  step function-quad   signoff_step build/ci/function-quad signoff/quad.toml --only lock,design,bench,coverage -j 2 --out build/ci/signoff/quad
 }
 
 mutant_group() {
-  step mutants-eco1    signoff_step build/ci/mutants-eco1 signoff/quad_eco1.toml --only mutants -j 5 --out build/ci/signoff/quad_eco1.mutants
+  step mutants-quad    signoff_step build/ci/mutants-quad signoff/quad.toml --only mutants -j 5 --out build/ci/signoff/quad.mutants
 }
 
 bench_group() {
   step unit            scripts/unit_tests.sh -j 2 -o build/ci/unit
-  step lane-latencies  env QUAD_DESIGN=designs/quad_eco1.json scripts/lane_latencies.sh -j 2 -o build/ci/lanes
-  step lane-workload   make lane-workload-check THREADS=2 QUAD_DESIGN=designs/quad_eco1.json
+  step lane-latencies  scripts/lane_latencies.sh -j 2 -o build/ci/lanes
+  step lane-workload   make lane-workload-check THREADS=2
   step function-lane   signoff_step build/ci/function-lane signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/lane
 }
 
@@ -77,8 +69,6 @@ flow_group() {
   step early-quad      signoff_step build/ci/early-quad signoff/quad.toml --early build/quad/placed.def -j 4 --out build/ci/signoff/quad.early
 }
 
-pre_group > build/ci/pre_group.txt 2>&1
-
 function_group > build/ci/function_group.txt 2>&1 &
 function_pid=$!
 mutant_group > build/ci/mutant_group.txt 2>&1 &
@@ -93,12 +83,12 @@ wait $function_pid $mutant_pid $bench_pid $flow_pid
 # Summary
 # ============================================================================
 
-cat build/ci/pre_group.txt build/ci/function_group.txt build/ci/mutant_group.txt build/ci/bench_group.txt \
+cat build/ci/function_group.txt build/ci/mutant_group.txt build/ci/bench_group.txt \
     build/ci/flow_group.txt
 passed=$(grep -c '^pass ' build/ci/*_group.txt | awk -F: '{sum += $2} END {print sum}')
 failed=$(grep -c '^FAIL ' build/ci/*_group.txt | awk -F: '{sum += $2} END {print sum}')
 failures=$(grep -h '^FAIL ' build/ci/*_group.txt | awk '{printf " %s", $2}')
-expected=17
+expected=15
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL: $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))

@@ -94,6 +94,17 @@ module vpu_tb_cache
   bit          lr_drive         = 0;
   bit          st_drive         = 0;
 
+  // Link drops and rises carried out by the drive block, so that a credit
+  // can go out in the same cycle
+  bit          fall_now         = 0;
+  bit          fall_credit      = 0;  // pulse st_credit as lr_link_up falls
+  int          rise_after       = -1; // falling edges to the rise, -1 for none
+  bit          up_sampled       = 0;
+  int unsigned rise_edge        = 0;  // edge that sampled the latest rise
+  int unsigned rise_grant_edge  = 0;  // first credit sampled from there on
+  int unsigned fall_edge        = 0;  // edge that sampled the latest fall
+  bit          fall_granted     = 0;  // a credit was sampled with the latest fall
+
   task automatic queue_lines(input logic [7:0] segment, input int limit = 4096);
     int queued;
     queued = 0;
@@ -138,6 +149,25 @@ module vpu_tb_cache
     end
   endtask
 
+  // lr_link_up falls at the next falling edge, with a credit if asked
+  task automatic link_down(input bit credit);
+    fall_credit = credit;
+    fall_now    = 1;
+    while (fall_now) begin
+      @(posedge vclk);
+    end
+  endtask
+
+  // lr_link_up rises at the given falling edge from the call, so right after
+  // link_down it stays low for that many cycles. The cache takes st_link_up
+  // as seen in the cycle of the rise, so its policy may grant a credit then.
+  task automatic link_rise(input int cycles);
+    rise_after = cycles - 1;
+    while (rise_after >= 0) begin
+      @(posedge vclk);
+    end
+  endtask
+
   // ==========================================================================
   // Drive on the falling edge
   // ==========================================================================
@@ -156,6 +186,21 @@ module vpu_tb_cache
     int index;
     bit send;
     bit free_line;
+    bit fall_drive;
+
+    // link changes asked for by the run
+    fall_drive = 0;
+    if (fall_now) begin
+      fall_now   = 0;
+      set_up(0);
+      fall_drive = fall_credit;
+    end else if (rise_after == 0) begin
+      rise_after = -1;
+      up         = 1;
+      quad_seen  = st_link_up;
+    end else if (rise_after > 0) begin
+      rise_after--;
+    end
 
     lr_drive = 0;
     st_drive = 0;
@@ -203,7 +248,9 @@ module vpu_tb_cache
       st_drive = 1;
       stray_credits--;
     end
-    st_credit <= st_drive;
+
+    // a credit in the cycle of the fall, which the cache has already dropped
+    st_credit <= st_drive || fall_drive;
   end
 
   // ==========================================================================
@@ -211,6 +258,19 @@ module vpu_tb_cache
   // ==========================================================================
 
   always @(posedge vclk) begin
+    // edges of the own side's latest rise and fall
+    if (up && !up_sampled) begin
+      rise_edge       = cycle;
+      rise_grant_edge = 0;
+    end else if (!up && up_sampled) begin
+      fall_edge    = cycle;
+      fall_granted = st_credit;
+    end
+    if (up && st_credit && rise_grant_edge == 0) begin
+      rise_grant_edge = cycle;
+    end
+    up_sampled = up;
+
     // the quad's side of the links
     if (up && st_link_up) begin
       quad_seen = 1;
@@ -242,6 +302,9 @@ module vpu_tb_cache
     end
 
     // store lines
+    if (judge && link_quiet && !reset_quiet && (st_strb !== '0 || st_last !== 1'b0)) begin
+      report_error($sformatf("st_strb %08h and st_last %b are not zero after lr_link_up fell", st_strb, st_last));
+    end
     if (st_valid && judge) begin
       if (reset_quiet || link_quiet) begin
         report_error($sformatf("st_valid is high %s", reset_quiet ? "in reset" : "after lr_link_up fell"));

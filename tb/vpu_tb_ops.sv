@@ -76,6 +76,7 @@ module vpu_tb_ops
   int unsigned accepted  = 0;
   int unsigned fma_count = 0;
   int unsigned ready_low = 0;
+  int unsigned accept_edges [$];
 
   task automatic queue_segment(input logic [7:0] segment);
     for (int i = 0; i < record_count; i++) begin
@@ -90,6 +91,16 @@ module vpu_tb_ops
     pending.delete();
     current = -1;
   endtask
+
+  // handshakes at edges from first up to last
+  function automatic int accepts_between(input int unsigned first, input int unsigned last);
+    int count;
+    count = 0;
+    foreach (accept_edges[i]) begin
+      count += int'(accept_edges[i] >= first && accept_edges[i] < last);
+    end
+    return count;
+  endfunction
 
   function automatic bit busy();
     return current >= 0 || pending.size() != 0;
@@ -132,10 +143,11 @@ module vpu_tb_ops
       ready_low++;
     end
     if (judge && quiet && op_ready) begin
-      report_error("op_ready is high in reset, or two edges after lr_link_up was low");
+      report_error("op_ready is high in reset, or after an edge that sampled lr_link_up low");
     end
     if (judge && op_valid && op_ready && current >= 0) begin
       accept_edge[current] = cycle;
+      accept_edges.push_back(cycle);
       accepted++;
       if (is_fma(op_of(current))) begin
         fma_count++;

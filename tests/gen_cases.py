@@ -1210,6 +1210,11 @@ def main():
         return
     CASES.mkdir(parents=True, exist_ok=True)
     for name in options.runs or RUNS:
+        # The chaining run also holds the store chain behind a late FMA.
+        if name == "chaining":
+            import gen_store_chain
+            gen_store_chain.write_chaining()
+            continue
         case = RUNS[name]()
         case.write()
         print(f"{name}: {len(case.ops)} operations, {len(case.lines)} lines, {len(case.stores)} store lines")

@@ -17,9 +17,8 @@ from gen_cases import HASH_FP32, model_op  # noqa: E402
 from model import cycle_model as cycle  # noqa: E402
 from model.vpu_model import OPC_FMA, OPC_STORE, encode_op  # noqa: E402
 
-CASES = ROOT / "eco" / "cases"
-RELEASE_CASES = ROOT / "tests" / "cases"
-COMMAND = "python3 eco/gen_store_chain.py"
+CASES = ROOT / "tests" / "cases"
+COMMAND = "python3 tests/gen_store_chain.py"
 
 SETUP, CHAIN, RESULTS = 6, 7, 8
 READ_COLUMNS = 40
@@ -242,19 +241,7 @@ def add_chain(case, plan):
         case.store(register)
 
 
-def same_as_release():
-    """The release's chaining case must stand unchanged ahead of the chain."""
-    for suffix in ("ops", "lines", "stores", "timing"):
-        release = [line for line in (RELEASE_CASES / f"chaining.{suffix}.hex").read_text().split("\n")[2:] if line]
-        ours = (CASES / f"chaining.{suffix}.hex").read_text().split("\n")[2:]
-        if ours[:len(release)] != release:
-            raise RuntimeError(f"chaining.{suffix}.hex differs from the release's ahead of the chain")
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("run", nargs="?", default="chaining", choices=["chaining"], help="the run to write")
-    parser.parse_args()
+def write_chaining():
     gen_cases.CASES = CASES
     gen_cases.COMMAND = COMMAND
     CASES.mkdir(parents=True, exist_ok=True)
@@ -271,10 +258,16 @@ def main():
         raise RuntimeError("the chain segment differs from its plan")
 
     case.write()
-    same_as_release()
     print(f"chaining: {len(case.ops)} operations, {len(case.lines)} lines, {len(case.stores)} store lines")
     for note in case.notes + notes + [f"segment {CHAIN}: the follower is offered {gap} cycles after the fourth store"]:
         print(f"  {note}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("run", nargs="?", default="chaining", choices=["chaining"], help="the run to write")
+    parser.parse_args()
+    write_chaining()
 
 
 if __name__ == "__main__":
