@@ -18,6 +18,9 @@ module vpu_load_path_tb;
   logic               clk;
   logic               rst_n;
   logic               flush;
+  logic               lr_link_up;
+  logic               lr_link_up_q;
+  logic               link_stays;
   logic               lr_valid;
   logic [TAG_W-1:0]   lr_tag;
   logic [LINE_W-1:0]  lr_data;
@@ -39,6 +42,7 @@ module vpu_load_path_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .flush            (flush),
+    .link_stays       (link_stays),
     .scan_en          (1'b0),
     .lr_valid         (lr_valid),
     .lr_tag           (lr_tag),
@@ -62,6 +66,21 @@ module vpu_load_path_tb;
     clk = 1'b0;
     forever #0.625 clk = ~clk;
   end
+
+  // ==========================================================================
+  // Link register and flush as the quad makes them
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    lr_link_up_q <= lr_link_up;
+    if (!rst_n) begin
+      flush <= 1'b1;
+    end else begin
+      flush <= !lr_link_up_q;
+    end
+  end
+
+  assign link_stays = lr_link_up && lr_link_up_q;
 
   // ==========================================================================
   // Check counts
@@ -125,6 +144,7 @@ module vpu_load_path_tb;
 
   // start-up window of 128 back-to-back credits
   int  startup_from;
+  int  startup_until;
   int  quiet_from;
   int  quiet_until;
   int  error_clear;
@@ -247,9 +267,9 @@ module vpu_load_path_tb;
 
     // credits
     if ((now >= quiet_from) && (now < quiet_until)) begin
-      check(lr_credit === 1'b0, "no credit in reset or flush");
+      check(lr_credit === 1'b0, "no credit in reset or with the link down");
     end
-    if ((now >= startup_from) && (now < startup_from + LINES)) begin
+    if ((now >= startup_from) && (now < startup_until)) begin
       check(lr_credit === 1'b1, "start-up credits one a cycle");
     end
     if (lr_credit === 1'b1) begin
@@ -341,13 +361,13 @@ module vpu_load_path_tb;
     drive_idle();
 
     // cache sends one line a cycle while it holds credits
-    if (auto_fill && !flush && (cache_credits > 0) && ($urandom_range(0, 9) < 8)) begin
+    if (auto_fill && lr_link_up && !flush && (cache_credits > 0) && ($urandom_range(0, 9) < 8)) begin
       send_line(fill_row, random_line(), 1'b1, 1'b1);
       fill_row = (fill_row + 1) % LINES;
     end
 
     // loads in order, at least max(4, lines) cycles apart
-    if (auto_load && !flush && (load_list.size() > 0)) begin
+    if (auto_load && lr_link_up && !flush && (load_list.size() > 0)) begin
       int lines;
       int spacing;
       lines   = lines_needed(load_list[0].offset, load_list[0].count);
@@ -368,9 +388,10 @@ module vpu_load_path_tb;
     end
   endtask
 
-  // A flush or reset driven at step f acts at edge f + 1, so events seen from
-  // f + 2 on are dropped and every row reads invalid from then.
-  task automatic drop_from(input int first);
+  // Events seen from step first on are dropped and every row reads invalid
+  // from then, and credits stop from step quiet on. A reset driven at step f
+  // acts at edge f + 1, so both are f + 2.
+  task automatic drop_from(input int first, input int quiet);
     row_event_t clear_event;
     while ((sets.size() > 0) && (sets[$].time_seen >= first)) begin
       void'(sets.pop_back());
@@ -392,31 +413,33 @@ module vpu_load_path_tb;
     read_check_enable    = 1'b0;
     cache_credits        = 0;
     ignore_credits_until = first - 1;
-    quiet_from           = first;
+    quiet_from           = quiet;
     quiet_until          = 1 << 30;
+    if (startup_until > quiet) begin
+      startup_until = quiet;
+    end
   endtask
 
-  // Credits come back from the second step after the flush is released.
+  // The pin raised at step r ends flush at edge r + 2, so credits come back
+  // from step r + 4.
   task automatic release_link();
     step();
-    flush        <= 1'b0;
-    startup_from = now + 2;
-    quiet_until  = now + 2;
-    load_row     = fill_row;
-    last_issue   = -100;
-    last_lines   = 0;
+    lr_link_up    <= 1'b1;
+    startup_from  = now + 4;
+    startup_until = now + 4 + LINES;
+    quiet_until   = now + 4;
+    load_row      = fill_row;
+    last_issue    = -100;
+    last_lines    = 0;
   endtask
 
-  task automatic flush_for(input int cycles);
+  // The pin dropped at step f stops credits at edge f + 1 through
+  // link_stays, and the flush it raises acts at edge f + 3.
+  task automatic link_down_for(input int cycles);
     step();
-    flush <= 1'b1;
-    drop_from(now + 2);
-    repeat (cycles) begin
-      step();
-      flush    <= 1'b1;
-      lr_valid <= 1'b0;
-      ld_start <= 1'b0;
-    end
+    lr_link_up <= 1'b0;
+    drop_from(now + 4, now + 2);
+    steps(cycles);
     release_link();
   endtask
 
@@ -467,6 +490,7 @@ module vpu_load_path_tb;
     tight_starts         = 0;
     read_check_enable    = 1'b0;
     startup_from         = 1 << 30;
+    startup_until        = 1 << 30;
     quiet_from           = 0;
     quiet_until          = 1 << 30;
     error_clear          = -1;
@@ -478,8 +502,8 @@ module vpu_load_path_tb;
     // Reset with the link down, then start-up credits
     // ------------------------------------------------------------------------
 
-    rst_n = 1'b0;
-    flush = 1'b1;
+    rst_n      = 1'b0;
+    lr_link_up = 1'b0;
     drive_idle();
     repeat (4) begin
       step();
@@ -490,6 +514,12 @@ module vpu_load_path_tb;
     rst_n <= 1'b1;
     steps(3);
     release_link();
+
+    // a link drop of one cycle stops the start-up credits at the next edge
+    steps(20);
+    link_down_for(0);
+    steps(LINES + 8);
+    check(cache_credits == LINES, "start-up credits after a short link drop");
 
     // ------------------------------------------------------------------------
     // Every offset with every count, in a shuffled order
@@ -533,7 +563,7 @@ module vpu_load_path_tb;
     check(valid_rows + cache_credits == LINES, "credits returned for every freed row");
 
     // ------------------------------------------------------------------------
-    // Flush in the middle of loads
+    // Link drop in the middle of loads
     // ------------------------------------------------------------------------
 
     for (int index = 0; index < 40; index++) begin
@@ -545,7 +575,7 @@ module vpu_load_path_tb;
     auto_fill = 1'b1;
     auto_load = 1'b1;
     steps(60);
-    flush_for(5);
+    link_down_for(5);
     load_list.delete();
     steps(40);
     for (int index = 0; index < 40; index++) begin
@@ -560,14 +590,14 @@ module vpu_load_path_tb;
     for (int index = 0; index < LINES; index++) begin
       valid_rows += int'(valid_ref[index]);
     end
-    check(valid_rows + cache_credits == LINES, "credits after the flush");
+    check(valid_rows + cache_credits == LINES, "credits after the link drop");
 
     // ------------------------------------------------------------------------
     // Protocol errors
     // ------------------------------------------------------------------------
 
     // fill every row, using every credit
-    flush_for(3);
+    link_down_for(3);
     steps(2);
     auto_fill = 1'b1;
     while (cache_credits > 0 || now < startup_from + LINES) begin
@@ -623,8 +653,8 @@ module vpu_load_path_tb;
 
     // a link drop clears the error, and a line for a valid row sets it again
     check(lr_error === 1'b1, "the error stays until the link drops");
-    error_clear = now + 3;
-    flush_for(3);
+    error_clear = now + 5;
+    link_down_for(3);
     steps(LINES + 4);
     check(lr_error === 1'b0, "a link drop clears the error bit");
     row = fill_row;
@@ -638,9 +668,9 @@ module vpu_load_path_tb;
 
     // reset clears the error
     step();
-    rst_n <= 1'b0;
-    flush <= 1'b1;
-    drop_from(now + 2);
+    rst_n      <= 1'b0;
+    lr_link_up <= 1'b0;
+    drop_from(now + 2, now + 2);
     error_clear = now + 2;
     repeat (3) begin
       step();

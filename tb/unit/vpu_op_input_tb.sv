@@ -19,6 +19,7 @@ module vpu_op_input_tb;
   logic rst_n;
   logic link_pin;
   logic link_up;
+  logic link_stays;
   logic flush;
 
   initial begin
@@ -33,6 +34,8 @@ module vpu_op_input_tb;
     else
       flush <= !link_up;
   end
+
+  assign link_stays = link_pin && link_up;
 
   // ==========================================================================
   // Device under test
@@ -50,7 +53,7 @@ module vpu_op_input_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .flush          (flush),
-    .link_up        (link_up),
+    .link_up        (link_stays),
     .op_valid       (op_valid),
     .op_data        (op_data),
     .op_ready       (op_ready),
@@ -239,8 +242,8 @@ module vpu_op_input_tb;
     run(50, 70, 40);
     @(negedge clk);
     link_pin = 1'b0;
-    repeat (2) drive_cycle();
-    check(!op_ready, "op_ready low once the link is down");
+    drive_cycle();
+    check(!op_ready, "op_ready low from the edge that samples the pin low");
     run(20, 70, 40);
     check(!head_valid, "queue empty after the flush");
     @(negedge clk);

@@ -18,6 +18,11 @@ module vpu_store_path_tb;
   logic               clk;
   logic               rst_n;
   logic               flush;
+  logic               flush_request;
+  logic               lr_link_up;
+  logic               lr_link_up_q;
+  logic               link_stays;
+  logic               top_flush_q;
   logic               st_reserve;
   logic [2:0]         st_offset;
   logic [COUNT_W-1:0] st_count;
@@ -40,6 +45,8 @@ module vpu_store_path_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .flush         (flush),
+    .link_up       (lr_link_up_q),
+    .link_stays    (link_stays),
     .scan_en       (1'b0),
     .st_reserve    (st_reserve),
     .st_offset     (st_offset),
@@ -64,6 +71,25 @@ module vpu_store_path_tb;
     clk = 1'b0;
     forever #0.625 clk = ~clk;
   end
+
+  // ==========================================================================
+  // Link register and flush as the quad makes them
+  // ==========================================================================
+
+  // flush_request adds a flush with the link up, which the quad never makes.
+  // It is the only case with a read due in a flush cycle, and such a read
+  // must not take a credit.
+  always_ff @(posedge clk) begin
+    lr_link_up_q <= lr_link_up;
+    if (!rst_n) begin
+      top_flush_q <= 1'b1;
+    end else begin
+      top_flush_q <= !lr_link_up_q;
+    end
+  end
+
+  assign link_stays = lr_link_up && lr_link_up_q;
+  assign flush      = flush_request || top_flush_q;
 
   // ==========================================================================
   // Check counts
@@ -144,6 +170,7 @@ module vpu_store_path_tb;
   bit     auto_issue;
   int     stores_issued;
   int     lines_sent;
+  int     lines_dropped;
   int     back_to_back;
 
   // ==========================================================================
@@ -153,8 +180,10 @@ module vpu_store_path_tb;
   // Lines are written at edge T + 2 for a word seen in the station in cycle T
   // and T + 3 for the extra line after a store's last word. A line in the
   // buffer in cycle c is read in c when a credit is held or arrives, and is on
-  // the port in cycle c + 2. A credit counts only when st_link_up was high
-  // both at the edge that sampled it and in the cycle it arrives.
+  // the port in cycle c + 2 if link_stays is high in c + 1, and is lost
+  // otherwise. A credit counts only when st_link_up was high both at the
+  // edge that sampled it and in the cycle it arrives. The held count clears
+  // in a cycle with the sampled lr_link_up low, and flush leaves it alone.
   int   buffered;
   int   held;
   int   rows_ref;
@@ -168,6 +197,7 @@ module vpu_store_path_tb;
 
   task automatic advance();
     int  cycle;
+    bit  cleared;
     bit  credit_in;
     bit  read;
     bit  read_partial;
@@ -198,13 +228,22 @@ module vpu_store_path_tb;
       lines_sent++;
     end else begin
       check(st_valid === 1'b0, "st_valid without a line");
+      check(st_strb === 32'd0, "st_strb without a line");
+      check(st_last === 1'b0, "st_last without a line");
     end
 
     // inputs of this cycle, still on the ports at this edge
-    credit_in = credit_last_cycle && st_link_up && !flush;
+    cleared   = !rst_n || flush;
+    credit_in = credit_last_cycle && st_link_up;
     while ((write_edges.size() > 0) && (write_edges[0] <= cycle)) begin
       void'(write_edges.pop_front());
       buffered++;
+    end
+    if (link_stays !== 1'b1) begin
+      while ((sends.size() > 0) && (sends[$].cycle == cycle + 1)) begin
+        void'(sends.pop_back());
+        lines_dropped++;
+      end
     end
     read = (buffered > 0) && ((held > 0) || credit_in) && !flush;
     read_partial = 1'b0;
@@ -221,7 +260,7 @@ module vpu_store_path_tb;
 
     reserve_lines   = (st_reserve === 1'b1) ? lines_needed(st_offset, st_count) : 0;
     reserve_strobes = (st_reserve === 1'b1) ? int'(strobes_of(st_offset, st_count)) : 0;
-    if (flush) begin
+    if (cleared) begin
       rows_ref    = LINES;
       strobes_ref = STROBE_SLOTS;
     end else begin
@@ -229,7 +268,7 @@ module vpu_store_path_tb;
       strobes_ref = strobes_ref + int'(read_last_cycle && read_last_partial) - reserve_strobes;
     end
 
-    if (flush || !st_link_up) begin
+    if (!rst_n || !lr_link_up_q || !st_link_up) begin
       held = 0;
     end else if (credit_in && !read) begin
       held = (held == 255) ? 255 : held + 1;
@@ -237,7 +276,7 @@ module vpu_store_path_tb;
       held = held - 1;
     end
 
-    if (flush) begin
+    if (cleared) begin
       buffered = 0;
       line_fifo.delete();
       write_edges.delete();
@@ -367,7 +406,7 @@ module vpu_store_path_tb;
     if (st_valid === 1'b1) begin
       cache_window--;
     end
-    if (flush || !st_link_up) begin
+    if (flush || !lr_link_up || !st_link_up) begin
       cache_window = 0;
     end
     case (credit_mode)
@@ -449,6 +488,7 @@ module vpu_store_path_tb;
 
   initial begin
     int limit;
+    int dropped;
 
     checking          = 1'b0;
     passed            = 0;
@@ -458,6 +498,7 @@ module vpu_store_path_tb;
     auto_issue        = 1'b0;
     stores_issued     = 0;
     lines_sent        = 0;
+    lines_dropped     = 0;
     back_to_back      = 0;
     buffered          = 0;
     held              = 0;
@@ -469,18 +510,19 @@ module vpu_store_path_tb;
     credit_mode       = 0;
     cache_window      = 0;
 
-    rst_n      = 1'b0;
-    flush      = 1'b1;
-    st_link_up = 1'b0;
+    rst_n         = 1'b0;
+    flush_request = 1'b0;
+    lr_link_up    = 1'b0;
+    st_link_up    = 1'b0;
     drive_idle();
     repeat (3) begin
       step();
     end
     checking = 1'b1;
     step();
-    rst_n <= 1'b1;
+    rst_n      <= 1'b1;
+    lr_link_up <= 1'b1;
     step();
-    flush      <= 1'b0;
     st_link_up <= 1'b1;
     steps(3);
 
@@ -599,17 +641,81 @@ module vpu_store_path_tb;
     add_random(60);
     steps(150);
     step();
-    flush <= 1'b1;
+    flush_request <= 1'b1;
     word_plan.delete();
     store_list.delete();
     next_word_cycle = 0;
     steps(4);
     step();
-    flush <= 1'b0;
+    flush_request <= 1'b0;
     steps(5);
     check(rows_free === 8'(LINES), "flush frees every row");
     check(strobes_free === 5'(STROBE_SLOTS), "flush frees every strobe entry");
     add_random(60);
+    wait_issued();
+    wait_sent();
+    steps(10);
+
+    // ------------------------------------------------------------------------
+    // Link drop in the middle of stores
+    // ------------------------------------------------------------------------
+
+    // Every store fills one line, so each line carries st_last. Lines gather
+    // without credits and are then read one a cycle, and the three read from
+    // the cycle before the fall to the one after it are lost at the output
+    // register.
+    use_credits();
+    repeat (40) begin
+      int offset;
+      offset = $urandom_range(0, 7);
+      add_store(offset, $urandom_range(1, 8 - offset));
+    end
+    steps(40);
+    credit_mode = 2;
+    steps(4);
+    dropped = lines_dropped;
+    step();
+    lr_link_up <= 1'b0;
+    word_plan.delete();
+    store_list.delete();
+    next_word_cycle = 0;
+    steps(2);
+    step();
+    lr_link_up <= 1'b1;
+    steps(5);
+    check(lines_dropped - dropped == 3, "three lines read around the fall are not sent");
+    check(rows_free === 8'(LINES), "a link drop frees every row");
+    credit_mode = 1;
+    add_random(30);
+    wait_issued();
+    wait_sent();
+
+    // ------------------------------------------------------------------------
+    // Credits in the cycles the link falls and rises
+    // ------------------------------------------------------------------------
+
+    use_credits();
+    step();
+    lr_link_up <= 1'b0;
+    st_credit  <= 1'b1;
+    steps(2);
+    check(st_credits === 8'd0, "a credit in the falling cycle is dropped");
+    steps(2);
+
+    // last cycle with the pin low, then the rise
+    step();
+    st_credit <= 1'b1;
+    step();
+    lr_link_up <= 1'b1;
+    st_credit  <= 1'b1;
+    step();
+    check(flush === 1'b1, "flush in the cycle after the rise");
+    step();
+    check(st_credits === 8'd1, "a credit in the rising cycle counts");
+    steps(5);
+    check(st_credits === 8'd1, "the credit is held after the flush");
+    credit_mode = 1;
+    add_random(10);
     wait_issued();
     wait_sent();
     steps(10);
@@ -624,7 +730,6 @@ module vpu_store_path_tb;
     steps(80);
     step();
     rst_n      <= 1'b0;
-    flush      <= 1'b1;
     st_link_up <= 1'b0;
     word_plan.delete();
     store_list.delete();
@@ -633,7 +738,6 @@ module vpu_store_path_tb;
     steps(3);
     step();
     rst_n      <= 1'b1;
-    flush      <= 1'b0;
     st_link_up <= 1'b1;
     steps(5);
     check(rows_free === 8'(LINES), "reset frees every row");
@@ -644,7 +748,8 @@ module vpu_store_path_tb;
     wait_sent();
     steps(10);
 
-    $display("%0d stores, %0d lines sent, %0d back to back", stores_issued, lines_sent, back_to_back);
+    $display("%0d stores, %0d lines sent, %0d back to back, %0d dropped at a link drop", stores_issued,
+             lines_sent, back_to_back, lines_dropped);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("store path testbench failed");
