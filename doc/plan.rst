@@ -414,10 +414,29 @@ bank read to store-buffer write                 6       bank read, store operand
 
 All 40 memories are the kit's two-port ``fakeregfile_128x64`` (8.36 x 33.6 um,
 every pin on one edge on M4, typical timing view only, 218 ps read, 50 ps
-setup and hold) behind the wrapper ``vpu_sram_2p128x64``. Both memory clocks
-are tied to ``vclk`` and the write mask is tied high. The project's own model
-of the macro uses the LEF's pins. A read and a write of one word at the same
-edge return the old word, and the sequencer never lets a read depend on it.
+setup and hold) behind the wrapper ``vpu_sram_2p128x64``. The write mask is
+tied high. The project's own model of the macro uses the LEF's pins. A read
+and a write of one word at the same edge return the old word, and the
+sequencer never lets a read depend on it.
+
+The macro's model charges 1.345 pJ on every edge of either clock, whether or
+not the port is enabled. The wrapper therefore clocks the read port through a
+``vpu_clock_gate`` enabled by ``rd_en`` and the write port through one
+enabled by ``wr_en``, so that a port is clocked only in the cycles in which it
+is used. While its read clock is off, a memory holds its read data, as it
+does for an edge with ``ren_in`` low, so no reader sees a change. The gates'
+test enables are tied low, because no memory is in a scan chain. While
+``scan_en`` is high the gates follow the enables as in functional mode, and
+the enables' registers shift, so a memory may be read or written during
+shift and its contents are undefined after it, as they were with ungated
+clocks. The shift mode times the gates' enables at 100 MHz.
+
+A lane's enables are registers (``read_enable``, ``write_enable``). The
+strip's four reach their gates through logic: ``read_en`` and ``line_write``
+of the load path, and ``read_go`` and the store buffer's write enable of the
+store path. Each enable must now arrive before the gate's clock edge, which
+comes a gate delay before the memory's own edge, so these paths end at the
+gate's clock-gating check as well as at the memory pin.
 
 The memories are used as listed below.
 
@@ -573,10 +592,24 @@ At two pipes the dies were 8,946.3 um2 (lane) and 53,423.7 um2 (quad).
 ``vclk`` drives one tree from the strip's north edge. The top's tree reaches
 the strip's registers, the strip's memories and the four lane clock pins along
 the north channel, balanced against each lane's own insertion delay. Every
-memory's clock pin is tapped about 70 ps ahead of the registers that feed it
-at SS, so that its 50 ps hold is met by skew rather than delay cells, and its
-218 ps read gains the same time. The offset shrinks to about 38 ps at FF, so it
-is checked at both corners. ``hclk`` drives only the AHB block.
+memory's clock pins are clocked about 70 ps ahead of the registers that feed
+them at SS (``memory_lead``), so that the 50 ps hold is met by skew rather
+than delay cells, and the 218 ps read gains the same time. The offset shrinks
+to about 40 ps at FF, so it is checked at both corners. ``hclk`` drives only
+the AHB block.
+
+Each memory clock pin is behind its port's clock gate, and the lead is
+counted at the memory pin, behind the gate. The tree builder would balance
+the gates' clock pins as sinks, which puts the memory pins a gate delay
+(about 58 ps at SS, 30 ps at FF) behind the registers and fails hold at every
+memory input. The clock tree stage therefore places the two gates beside the
+memory's clock pins and keeps their clock pins off the tree. Once the tree
+stands, a tap buffer at the memory drives both gates' clock pins from a tree
+buffer aimed at the lead plus the gate's delay, and delay buffers ahead of
+the tap trim the lead to within 20 ps. The stage fails if a memory clock pin
+is not driven by its own gate alone, or if a clock gate drives nothing. The
+hold budget at the memory inputs includes the 5% OCV on the gate's delay,
+which no other path shares, about 3 ps at SS and 1.5 ps at FF.
 
 The flat register skew is held at 5% of the period (62.5 ps) across the
 strip and the four lanes. The tree builder balances on estimated wires, and
@@ -588,7 +621,8 @@ routed again.
 
 Clock gates are the kit's ICG behind ``vpu_clock_gate``, with ``scan_en`` on
 the test enable. They gate each FMA pipe, the operand buffers, the write path,
-the rotator and the merge when idle.
+the rotator and the merge when idle. The 80 memory port gates have their test
+enables tied low (section 7).
 
 Each reset is synchronized in its own domain by ``vpu_reset_sync``, whose
 output follows the pin directly when ``test_mode`` is high. Every other
@@ -629,8 +663,10 @@ at the west edge, and every bump is centred on one of its rail's M9 straps. The 
 five points on that strap across the pad's footprint
 (``signoff/quad_power.toml``, written by ``scripts/bump_sources.py`` from the
 final DEF). Each memory is counted at the power of the kit's Liberty model
-at the workload (4.5 mW on average in the quad's memories) with an
-estimated 1.5 mW added, about 6.0 mW in all.
+at the workload with an estimated 1.5 mW added. The model's power follows
+the port clocks, so with gated ports a memory's power follows its activity:
+a lane's bank is read in about 69% of the workload's cycles and written in
+about 31%, and the strip's buffers in about 95%.
 
 The drop analysis feeds each lane at the middle of its M6 pins, so a lane's
 90 mA rise to M7 along one vertical line, and the rail whose bump column

@@ -104,8 +104,8 @@ module vpu_op_input
   // Ready and event
   // ==========================================================================
 
-  // Ready follows the registered lr_link_up, which is one cycle ahead of
-  // flush, so op_ready is never high in a flush cycle. A pop in the same
+  // Ready follows lr_link_up and its sampled copy, which are ahead of flush,
+  // so op_ready is never high in a flush cycle. A pop in the same
   // cycle is not counted, to keep the sequencer's issue decision off this
   // register's input.
   always_ff @(posedge clk) begin
