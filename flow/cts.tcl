@@ -10,25 +10,6 @@ source flow/netlist.tcl
 estimate_parasitics -placement
 
 # ============================================================================
-# Memories off the tree
-# ============================================================================
-
-# The tree builder would give the memories a macro tree of their own, far
-# from the registers around them. They wait on nets of their own and are
-# hung on the register tree once it stands.
-set memories [instances_of $memory_master]
-set parked   0
-foreach memory $memories {
-  set net [odb::dbNet_create [block] "memory_clock_$parked"]
-  foreach pin $memory_clock_pins {
-    set term [$memory findITerm $pin]
-    $term disconnect
-    $term connect $net
-  }
-  incr parked
-}
-
-# ============================================================================
 # Clock gates
 # ============================================================================
 
@@ -41,6 +22,36 @@ foreach inst [[block] getInsts] {
     $inst swapMaster $gate
   }
 }
+
+# ============================================================================
+# Memory clock gates
+# ============================================================================
+
+# Each memory port has a clock gate of its own in the wrapper. The gates are
+# placed beside the memory's clock pins, so that the gated wire is short.
+# The tree builder would balance their clock pins as sinks and so lose the
+# memories' lead, so they wait on nets of their own and are hung on the
+# register tree once it stands, with the memories behind them.
+set memories [instances_of $memory_master]
+set gates    [dict create]
+set parked   0
+foreach memory $memories {
+  set pair {}
+  foreach pin $memory_clock_pins {
+    set gate [memory_gate $memory $pin]
+    lassign [[$memory findITerm $pin] getAvgXY] found x y
+    place_beside_macro $gate $memory $x $y
+    set net [odb::dbNet_create [block] "memory_clock_$parked"]
+    set clock [$gate findITerm $gate_clock_pin]
+    $clock disconnect
+    $clock connect $net
+    lappend pair $gate
+    incr parked
+  }
+  dict set gates [$memory getName] $pair
+}
+detailed_placement
+estimate_parasitics -placement
 
 # ============================================================================
 # Trees
@@ -102,8 +113,14 @@ proc feeder_arrival {memory} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc lead {memory} {
-  return [expr {[feeder_arrival $memory] - [arrival [$memory getName]/[lindex $::memory_clock_pins 0]]}]
+# The lead at one clock pin, or the mean of both ports' leads
+proc lead {memory {pin ""}} {
+  set pins [expr {$pin eq "" ? $::memory_clock_pins : [list $pin]}]
+  set sum  0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival [$memory getName]/$pin]}]
+  }
+  return [expr {[feeder_arrival $memory] - $sum / [llength $pins]}]
 }
 
 # Of the tree buffers whose clock reaches a tap buffer at the memory no
@@ -128,9 +145,10 @@ proc tree_node {aim x y wire} {
 
 # Each memory is clocked memory_lead ahead of the registers that feed it at
 # the slow corner, so that its hold is met by skew rather than by delay
-# cells. A buffer at the memory drives both of its clock pins from a tree
-# buffer of about the right arrival. The first choice takes the tap buffer's
-# delay as tap_delay.
+# cells. A buffer at the memory drives the clock pins of both its gates from
+# a tree buffer of about the right arrival, so the lead is counted at the
+# memory's pins, behind the gates. The first choice takes the tap buffer's
+# delay as tap_delay and each gate's as memory_gate_delay.
 #
 # Where the memories stand far from the tree, the wire to each tap would load
 # the tree buffer and delay every register below it. A source buffer next to
@@ -151,19 +169,26 @@ proc place_next_to {inst node} {
 set taps  {}
 set index 0
 foreach memory $memories {
-  set term [$memory findITerm [lindex $memory_clock_pins 0]]
-  lassign [$term getAvgXY] found x y
-  set node [tree_node [expr {[feeder_arrival $memory] - $memory_lead - $tap_delay - $tap_source_delay}] $x $y $tap_wire_delay]
+  set pair [dict get $gates [$memory getName]]
+  set x 0
+  set y 0
+  foreach gate $pair {
+    set box [$gate getBBox]
+    incr x [expr {[$box xCenter] / [llength $pair]}]
+    incr y [expr {[$box yCenter] / [llength $pair]}]
+  }
+  set aim  [expr {[feeder_arrival $memory] - $memory_lead - $memory_gate_delay - $tap_delay - $tap_source_delay}]
+  set node [tree_node $aim $x $y $tap_wire_delay]
 
   set loads {}
-  foreach pin $memory_clock_pins {
-    set term [$memory findITerm $pin]
+  foreach gate $pair {
+    set term [$gate findITerm $gate_clock_pin]
     set parked_net [$term getNet]
     $term disconnect
     $term connect [[$node findITerm Y] getNet]
-    lappend loads "[$memory getName]/$pin"
+    odb::dbNet_destroy $parked_net
+    lappend loads "[$gate getName]/$gate_clock_pin"
   }
-  odb::dbNet_destroy $parked_net
   set buffer [insert_buffer -buffer_cell [lindex $memory_tap_buffers 0] -load_pins $loads \
     -location [list [expr {$x / double([microns 1])}] [expr {$y / double([microns 1])}]] \
     -buffer_name memory_tap_$index -net_name memory_tap_$index]
@@ -220,6 +245,7 @@ if {$tap_source_buffer ne ""} {
 # The tree's levels lie tens of ps apart. The lead is then trimmed by the
 # tap buffer's size, and by delay buffers ahead of it while each one brings
 # the lead nearer.
+set trims [dict create]
 foreach tap $taps {
   lassign $tap memory buffer x y
   set best {}
@@ -257,6 +283,8 @@ foreach tap $taps {
     set head  [$delay getName]
     incr added
   }
+  dict set trims [$memory getName] [format "%s and %d delay buffers, lead %.1f ps before placement" \
+    [[$buffer getMaster] getName] $added [lead $memory]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -264,10 +292,17 @@ estimate_parasitics -placement
 set astray 0
 foreach tap $taps {
   lassign $tap memory buffer
-  puts [format "memory tap: %-36s feeders %6.1f ps, lead %5.1f ps" [$memory getName] [feeder_arrival $memory] [lead $memory]]
-  if {abs([lead $memory] - $memory_lead) > $tap_tolerance} {
-    incr astray
+  set leads {}
+  foreach pin $memory_clock_pins {
+    set gate [memory_gate $memory $pin]
+    set gate_delay [expr {[arrival [$memory getName]/$pin] - [arrival [$gate getName]/$gate_clock_pin]}]
+    lappend leads [format "%s %5.1f ps (gate %4.1f)" $pin [lead $memory $pin] $gate_delay]
+    if {abs([lead $memory $pin] - $memory_lead) > $tap_tolerance} {
+      incr astray
+    }
   }
+  puts [format "memory tap: %-36s feeders %6.1f ps, lead %s" [$memory getName] [feeder_arrival $memory] [join $leads ", "]]
+  puts "memory tap: [$memory getName] [dict get $trims [$memory getName]]"
 }
 if {$astray} {
   error "memory taps: $astray memories clocked more than $tap_tolerance ps from a lead of $memory_lead ps"
@@ -314,6 +349,7 @@ check_placement
 check_macros
 check_supplies
 check_clock_pins
+check_memory_gates
 report_stage cts
 
 close_stage 7_cts

@@ -96,3 +96,69 @@ proc check_clock_pins {} {
   }
   puts "check: every register and macro clock pin reached by a clock"
 }
+
+# ============================================================================
+# Memory clock gates
+# ============================================================================
+
+# The gate of a memory's clock pin, which must be its own wrapper's and
+# drive that pin alone. A bypassed or idle gate would show only in power.
+proc memory_gate {memory pin} {
+  set name  [$memory getName]
+  set net   [[$memory findITerm $pin] getNet]
+  set owner [dict get $::memory_gate_of_pin $pin]
+  set own   [string range $name 0 end-[string length $::memory_instance]]$owner
+  if {$net eq "NULL"} {
+    error "memory gates: $name/$pin is on no net"
+  }
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || [$driver getName] ne $own} {
+    error "memory gates: $name/$pin is not driven by its own gate $own"
+  }
+  if {[llength [$net getITerms]] != 2} {
+    error "memory gates: the gate $own drives [expr {[llength [$net getITerms]] - 1}] pins, not $name/$pin alone"
+  }
+  return $driver
+}
+
+proc check_memory_gates {} {
+  set count 0
+  foreach memory [instances_of $::memory_master] {
+    foreach pin $::memory_clock_pins {
+      memory_gate $memory $pin
+      incr count
+    }
+  }
+  set idle {}
+  foreach inst [[::block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm $::gate_output_pin] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+        lappend idle [$inst getName]
+      }
+    }
+  }
+  if {[llength $idle]} {
+    error "memory gates: [llength $idle] clock gates drive nothing, first [lindex $idle 0]"
+  }
+  puts "check: each of $count memory clock pins driven by its own gate alone, every clock gate loaded"
+}
+
+# A gate beside a macro's pin, on the macro's side nearest to the pin, for
+# the legalizer to settle
+proc place_beside_macro {inst macro x y} {
+  set box   [$macro getBBox]
+  set width [[$inst getMaster] getWidth]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $width}]
+  } else {
+    set x [$box xMax]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}

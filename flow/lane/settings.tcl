@@ -102,10 +102,17 @@ set clock_gate_cell      ICGx4_ASAP7_75t_L
 # tree buffer weighs each micron of that wire as tap_cost_per_micron ps, and
 # aims half a tap_delay_step early. The size of the tap buffer and up to
 # tap_delays_most delay buffers ahead of it trim the lead, and a memory more
-# than tap_tolerance off its lead stops the stage.
+# than tap_tolerance off its lead stops the stage. Each memory pin is behind
+# its port's clock gate (memory_gate_of_pin, beside memory_instance in the
+# wrapper), which takes about memory_gate_delay and is counted in the lead.
 set memory_clock         vclk
 set memory_clock_pins    {rclk wclk}
 set memory_lead          70
+set memory_gate_delay    50
+set memory_instance      u_macro
+set memory_gate_of_pin   {rclk u_read_gate.u_icg wclk u_write_gate.u_icg}
+set gate_clock_pin       CLK
+set gate_output_pin      GCLK
 set memory_tap_buffers   {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set tap_delay            20
 set tap_wire_delay       0.1
