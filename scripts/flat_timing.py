@@ -38,6 +38,21 @@ report.say(f"parasitics {source}")
 # One timer session for each mode and corner
 # ============================================================================
 
+# A memory row: pin, gate, lead, gate delay, hold at the memory's inputs,
+# setup at the gate's enable, corner, mode. A pin without its gate is a
+# row of five fields.
+memories = []
+
+
+def memory_row(session, line, fields):
+    if len(fields) == 5 and fields[2] == 'no gate':
+        report.item(False, f'{fields[1]} {fields[4]} {fields[3]}', 'memory clock pin not driven by a clock gate')
+    elif len(fields) == 9 and all(re.fullmatch(r'-?\d+(\.\d+)?', text) for text in fields[3:7]):
+        memories.append(fields[1:])
+    else:
+        report.not_run(session, f"row not understood: {line}")
+
+
 rows = []
 for mode in modes:
     for corner in CORNERS:
@@ -57,6 +72,9 @@ for mode in modes:
         report.say(f"{session}: {clocks[0][len('flat timing: '):] if clocks else 'clock line missing'}")
         for line in rows_file.read_text().splitlines():
             fields = line.split('|')
+            if fields[0] == 'memory':
+                memory_row(session, line, fields)
+                continue
             if len(fields) != 6 or not all(re.fullmatch(r'none|-?\d+(\.\d+)?', text) for text in fields[2:4]):
                 report.not_run(session, f"row not understood: {line}")
                 continue
@@ -106,6 +124,52 @@ if taps and all(fields[2] == 'none' for fields in taps):
 else:
     for fields in taps:
         report.say(f"     tap {fields[1]} {fields[5]} {fields[4]}: vclk arrives {fields[3]} to {fields[2]} ps")
+
+# Memory clocks: every port behind its gate in every session, with hold at
+# the memory inputs and setup at the gate enables
+for mode in modes:
+    for corner in CORNERS:
+        found = [row for row in memories if row[6] == corner and row[7] == mode]
+        if not found:
+            report.item(False, f'memory clocks {mode} {corner}', 'no memory clock rows')
+            continue
+        leads = [float(row[2]) for row in found]
+        hold = min(found, key=lambda row: float(row[4]))
+        setup = min(found, key=lambda row: float(row[5]))
+        report.item(float(hold[4]) >= 0 and float(setup[5]) >= 0, f'memory clocks {mode} {corner}',
+                    f"{len(found)} ports, lead {min(leads):.1f} to {max(leads):.1f} ps, "
+                    f"worst hold at the inputs {float(hold[4]):.1f} ps ({hold[0]}), "
+                    f"worst setup at the gate enable {float(setup[5]):.1f} ps ({setup[1]})")
+
+# The gates by group: each lane's banks, and the strip's load-return and
+# store buffers, by port
+def gate_group(row):
+    unit = 'lane banks' if row[0].startswith('u_lane') else row[0].split('.')[0]
+    return f"{unit} {'read' if row[0].endswith('/rclk') else 'write'}"
+
+
+for mode in modes:
+    for corner in CORNERS:
+        found = [row for row in memories if row[6] == corner and row[7] == mode]
+        for group in sorted({gate_group(row) for row in found}):
+            members = [row for row in found if gate_group(row) == group]
+            report.say(f"     memory gates {group} {mode} {corner}: {len(members)} gates, "
+                       f"worst enable setup {min(float(row[5]) for row in members):.1f} ps, "
+                       f"lead {min(float(row[2]) for row in members):.1f} to {max(float(row[2]) for row in members):.1f} ps, "
+                       f"gate {min(float(row[3]) for row in members):.1f} to {max(float(row[3]) for row in members):.1f} ps, "
+                       f"worst input hold {min(float(row[4]) for row in members):.1f} ps")
+
+memory_table = folder.parent / 'memory_clocks_table.txt'
+heading = ('Memory clock pin', 'Gate', 'Lead, ps', 'Gate, ps', 'Hold, ps', 'Enable setup, ps', 'Corner', 'Mode')
+widths = [max(len(str(row[column])) for row in [heading] + memories) for column in range(8)]
+rule = '  '.join('=' * width for width in widths)
+lines = [f"Memory clocks of the {stages['quad'].name} quad with {stages['lane'].name} lanes, parasitics {source}", '',
+         rule, '  '.join(text.ljust(width) for text, width in zip(heading, widths)), rule]
+for row in memories:
+    lines.append('  '.join(str(text).ljust(width) for text, width in zip(row, widths)))
+lines.append(rule)
+memory_table.write_text('\n'.join(lines) + '\n')
+report.say(f"table {memory_table}, {len(memories)} rows")
 
 sessions = {(fields[5], fields[4]) for fields in rows}
 if len(sessions) != len(modes) * len(CORNERS):

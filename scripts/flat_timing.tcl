@@ -155,5 +155,64 @@ foreach lane $lanes {
   puts $rows [format "tap|%s/vclk|%s|%s|%s|%s" $lane $late $early $corner $mode]
 }
 
+# ============================================================================
+# Memory clocks
+# ============================================================================
+
+# Each memory port is clocked through its own gate. The lead is the mean
+# clock arrival of the registers that feed the memory less the arrival at
+# the port's clock pin, and the gate's delay is counted in it. Hold is the
+# worst at the memory's inputs, setup the worst at the gate's enable.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc worst_pin_slack {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < 1e9 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+}
+
+if {$clock_tree} {
+  foreach memory [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"] {
+    set name   [get_full_name $memory]
+    set inputs [get_pins -filter "direction == input && is_clock == 0" $name/*]
+    set feeders {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+      if {[get_property $pin is_register_clock]} {
+        lappend feeders $pin
+      }
+    }
+    set feeder_arrival [mean_arrival $feeders]
+    set hold [worst_pin_slack $inputs slack_min]
+    foreach port {rclk wclk} {
+      set pin  [get_pins $name/$port]
+      set gate ""
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set gate [get_property $driver instance]
+      }
+      if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
+        puts $rows [format "memory|%s/%s|no gate|%s|%s" $name $port $corner $mode]
+        continue
+      }
+      set gate_name  [get_full_name $gate]
+      set arrival    [get_property $pin arrival_max_rise]
+      set gate_delay [expr {$arrival - [get_property [get_pins $gate_name/CLK] arrival_max_rise]}]
+      puts $rows [format "memory|%s/%s|%s|%.1f|%.1f|%s|%s|%s|%s" $name $port $gate_name \
+        [expr {$feeder_arrival - $arrival}] $gate_delay $hold \
+        [worst_pin_slack [get_pins $gate_name/ENA] slack_max] $corner $mode]
+    }
+  }
+}
+
 close $rows
 puts "flat timing: $mode at $corner done"
