@@ -60,3 +60,8 @@ endef
 # memories besides RTL, so only their libraries are read.
 MUTANT_CHECK   := tools/eqcheck_mutant.sh
 MUTANT_LIBS     = $(strip $(foreach lib,$(SYNTH_LIBS),$(if $(findstring _SEQ_RVT_SS_,$(lib)),$(lib))) $(MEMORY))
+
+# Clock-gated RTL against its ungated form. The memory model is read as RTL,
+# so only the library of the ICG is given.
+GATED_CHECK    := tools/eqcheck_gated.sh
+GATED_LIBS      = $(strip $(foreach lib,$(SYNTH_LIBS),$(if $(findstring _SEQ_RVT_SS_,$(lib)),$(lib))))
