@@ -401,6 +401,67 @@ mutant-proofs:
 	scripts/mutant_proofs.sh -t $(THREADS) -o $(BUILD)/mutant_proofs $(MUTANTS)
 
 # ============================================================================
+# Memory port clock gates
+# ============================================================================
+
+# The golden is the memory wrapper of MEMORY_GATE_BASE, a commit before the
+# port clock gates. Both sides read the memory's model as RTL. The
+# negative case enables the read gate by wr_en and must differ, because a
+# read without a write then leaves the read data unchanged. MEMORY_GATE_RTL
+# names another copy of the gated wrapper to check.
+MEMORY_GATE_BASE   ?= de351f9
+MEMORY_GATE_OUT    := $(BUILD)/memory_gate_proof
+MEMORY_GATE_BUDGET ?= 900
+MEMORY_GATE_MODELS := rtl/vpu_clock_gate.sv macros/fakeregfile_128x64.sv
+MEMORY_WRAPPER     := rtl/vpu_sram_2p128x64.sv
+MEMORY_GATE_RTL    ?= $(MEMORY_WRAPPER)
+
+# The equivalence checker reads each ICG as the enable of its flip-flops. The
+# miter runs both cases again with the ICG's simulation model, a latch, so
+# that this reading is checked too.
+MEMORY_GATE_ICG    := tb/models/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: memory-gate-proof
+memory-gate-proof:
+	@out=$(MEMORY_GATE_OUT); report=$$out/report.txt; \
+	rm -rf $$out; mkdir -p $$out/src; \
+	git show $(MEMORY_GATE_BASE):$(MEMORY_WRAPPER) > $$out/src/ungated.sv || exit 1; \
+	sed '/u_read_gate/,/);/s/(rd_en)/(wr_en)/' $(MEMORY_GATE_RTL) > $$out/src/read_gate_wr_en.sv; \
+	if grep -q vpu_clock_gate $$out/src/ungated.sv || ! grep -q vpu_clock_gate $(MEMORY_GATE_RTL); then \
+	  echo "FAIL: memory gate proof, the golden has clock gates or the RTL has none"; exit 1; \
+	fi; \
+	if [ "$$(diff $(MEMORY_GATE_RTL) $$out/src/read_gate_wr_en.sv | grep -c '^>')" -ne 1 ]; then \
+	  echo "FAIL: memory gate proof, the negative case does not change exactly one line"; exit 1; \
+	fi; \
+	printf '%-8s %-9s %-7s %-10s %-8s %s\n' check case expect result seconds verdict > $$report; \
+	status=0; \
+	for entry in "checker proof equal $(MEMORY_GATE_RTL)" "checker negative differ $$out/src/read_gate_wr_en.sv" \
+	             "miter proof equal $(MEMORY_GATE_RTL)" "miter negative differ $$out/src/read_gate_wr_en.sv"; do \
+	  set -- $$entry; \
+	  work=$$out/$$1-$$2; \
+	  start=$$(date +%s); \
+	  if [ $$1 = checker ]; then \
+	    $(GATED_CHECK) vpu_sram_2p128x64 $$work '$(GATED_LIBS)' "$$out/src/ungated.sv $(MEMORY_GATE_MODELS)" \
+	      "$$4 $(MEMORY_GATE_MODELS)" clk $(MEMORY_GATE_BUDGET) $(THREADS) > $$work.log 2>&1; \
+	  else \
+	    scripts/memory_gate_miter.sh vpu_sram_2p128x64 $$work "$$out/src/ungated.sv $(MEMORY_GATE_MODELS) $(MEMORY_GATE_ICG)" \
+	      "$$4 $(MEMORY_GATE_MODELS) $(MEMORY_GATE_ICG)" $(MEMORY_GATE_BUDGET) $(THREADS) > $$work.log 2>&1; \
+	  fi; \
+	  case $$? in 0) result=equal ;; 1) result=differ ;; 2) result=undecided ;; *) result=no-run ;; esac; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$result = $$3 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-8s %-9s %-7s %-10s %-8s %s\n' $$1 $$2 $$3 $$result $$seconds $$verdict | tee -a $$report; \
+	  grep -v '^result:' $$work.log | sed "s/^/$$1 $$2: /" >> $$out/lines.txt; \
+	done; \
+	{ echo; cat $$out/lines.txt; } >> $$report; \
+	if [ $$status -eq 0 ]; then \
+	  echo "PASS: memory gate proof, gated wrapper equal and negative case differs in the checker and the miter (report in $$report)"; \
+	else \
+	  echo "FAIL: memory gate proof, see $$report"; \
+	fi; \
+	exit $$status
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -478,6 +539,14 @@ lane-workload-check:
 	  --out $(CHECKS)/lane_workload/cases --compare tests/cases > $(CHECKS)/lane_workload.txt 2>&1; \
 	status=$$?; cat $(CHECKS)/lane_workload.txt; exit $$status
 
+# Workload power by group and unit, read from each level's sign-off run
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(CHECKS); for level in lane quad; do \
+	  python3 scripts/power_groups.py --instances $(BUILD)/signoff/$$level/power/instances.tsv \
+	    --limits signoff/$$level.limits.toml --report $(BUILD)/signoff/$$level/report.json --level $$level --out $(CHECKS)/power_groups_$$level.txt > /dev/null || exit 1; \
+	done; cat $(CHECKS)/power_groups_lane.txt $(CHECKS)/power_groups_quad.txt
+
 # Every check runs, and the target fails if any of them does.
 own-checks:
 	@mkdir -p $(CHECKS); status=0; \
@@ -501,6 +570,7 @@ signoff: final-lane final-quad
 	status=0; \
 	signoff run signoff/lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/quad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory power-groups || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -55,6 +55,7 @@ bench_group() {
   step lane-latencies  scripts/lane_latencies.sh -j 2 -o build/ci/lanes
   step lane-workload   make lane-workload-check THREADS=2
   step function-lane   signoff_step build/ci/function-lane signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/lane
+  step memory-gates    make memory-gate-proof THREADS=2
 }
 
 # Flow through placement, equivalence, floorplan targets, and the sign-off
@@ -88,7 +89,7 @@ cat build/ci/function_group.txt build/ci/mutant_group.txt build/ci/bench_group.t
 passed=$(grep -c '^pass ' build/ci/*_group.txt | awk -F: '{sum += $2} END {print sum}')
 failed=$(grep -c '^FAIL ' build/ci/*_group.txt | awk -F: '{sum += $2} END {print sum}')
 failures=$(grep -h '^FAIL ' build/ci/*_group.txt | awk '{printf " %s", $2}')
-expected=15
+expected=16
 if [ $((passed + failed)) -ne $expected ]; then
   echo "FAIL: $((passed + failed)) of $expected steps reported"
   failed=$((failed + 1))
