@@ -84,3 +84,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
+
+# ----------------------------------------------------------------------------
+# Goals of the gated memory clocks
+# ----------------------------------------------------------------------------
+
+# 62.9 mW with ungated memory clocks, less about 17 mW for clocking each bank
+# only when it is read or written, with room for the gates and their enables
+[[goal]]
+figure = "power_mw"
+max    = 48.0

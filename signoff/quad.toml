@@ -162,3 +162,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
+
+# ----------------------------------------------------------------------------
+# Goals of the gated memory clocks
+# ----------------------------------------------------------------------------
+
+# 320.7 mW with ungated memory clocks, about 250 mW once each lane's banks are
+# clocked only when read or written, with room for the gates and their enables
+[[goal]]
+figure = "power_mw"
+max    = 258.0
