@@ -17,7 +17,10 @@ three pipes with whole-slice operand buffers was reviewed in the same way
 (T1 to T4). Nothing was run in any review. Every fix below is in the specification, and no requirement was
 eased. A review of release 1.0's RTL against the interface document added
 cases E1 to E4, and each got a bench run before its fix, which ECO 1 made
-(run record r22).
+(run record r22). The plan of release 2.0, with ECO 1 in the RTL and a clock
+gate on each memory port, was read against the requirements, the
+specification, the RTL, the clock tree stage and the kit's Liberty files,
+which added cases P1 to P3.
 
 2 Findings
 ==========
@@ -198,6 +201,41 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - Stated in the interface's register section. The counters are for
        performance only.
      - none
+   * - P1
+     - With a clock gate in the memory wrapper, a tree that balances the
+       gate's clock pin as a sink puts the memory pins a gate delay (about
+       58 ps at SS, 30 ps at FF) behind the registers that feed them, and
+       hold fails at all 80 memory inputs by about 57 ps at FF. A tap stage
+       left as it was would reconnect the memory pins to the ungated tap and
+       leave the gates without load.
+     - high
+     - The gates are placed beside the memory's clock pins and kept off the
+       tree. Each memory's tap drives both gates and is aimed at the lead
+       plus the gate's delay. The stage fails on a memory clock pin not
+       driven by its own gate alone, or on a gate that drives nothing.
+     - The clock tree stage's lead at every ``rclk`` and ``wclk``; the memory
+       clocks rows of the flat timing check at SS and FF (lead, hold at the
+       memory inputs); hold at FF in the sign-off runs; the power goals,
+       which a bypassed gate would miss
+   * - P2
+     - The load-return buffer's ``line_write`` and the store buffer's write
+       enable also reach their gates through logic, not only the two read
+       enables, and their setup at the gate is about 60 ps tighter than at
+       the memory pin.
+     - low
+     - The specification lists all four strip enables.
+     - Setup at SS at the clock-gating check of each group of the strip's
+       16 gates (flat timing's memory clocks table)
+   * - P3
+     - After the fold, ``lr_link_up`` reaches the store link's output
+       registers, the load-return credit and ``op_ready`` through
+       ``link_stays``, while the specification said that every port but
+       three AHB inputs is registered directly.
+     - low
+     - ``lr_link_up`` joins the ports that are not registered directly,
+       within its 680 ps input budget.
+     - The read-back's worst ``lr_`` setup at SS against its 530 ps room; the
+       plan's timing budgets
 
 3 Checked and found sound
 =========================
