@@ -350,6 +350,7 @@ check_macros
 check_supplies
 check_clock_pins
 check_memory_gates
+check_port_buffers
 report_stage cts
 
 close_stage 7_cts

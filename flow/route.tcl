@@ -117,6 +117,7 @@ check_placement
 
 check_macros
 check_memory_gates
+check_port_buffers
 check_supplies
 drt::check_drc -output_file $reports/route_check_drc.rpt
 set file    [open $reports/route_check_drc.rpt]

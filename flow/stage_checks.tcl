@@ -162,3 +162,30 @@ proc place_beside_macro {inst macro x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every signal port meets a buffer or inverter alone. Repair may rebuffer a
+# port's net after the port buffers are in and leave a gate on the port.
+proc check_port_buffers {} {
+  set bare {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {![regexp {^(BUF|INV)} [$master getName]] && ![$master isBlock]} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  if {[llength $bare]} {
+    error "port buffers: [llength $bare] ports meet logic with no buffer between, first [lindex $bare 0]"
+  }
+  puts "check: every signal port meets buffers only"
+}
