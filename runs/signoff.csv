@@ -46,20 +46,20 @@ quad,bench_store_lines_per_cycle_half_rate,0.489
 quad,bench_store_lines_per_cycle_short_distance,0.732
 quad,bench_workload_from_ns,599.375
 quad,bench_workload_to_ns,5136.88
-quad,cell_area_um2,7652.68
+quad,cell_area_um2,7618.71
 quad,core_area_um2,75442.8
 quad,die_area_um2,75797.6
 quad,excepted_endpoints,16498
 quad,exceptions,9
-quad,hold_slack_ns,0.010304
+quad,hold_slack_ns,0.009968
 quad,max_delays_ns,13.25
 quad,period_ns,1.25
-quad,power_mw,320.709
-quad,setup_slack_ns,0.028163
+quad,power_mw,320.77
+quad,setup_slack_ns,0.037681
 quad,sustained_fma_margin,0.416
-quad,synth_cells,40561
+quad,synth_cells,40827
 quad,timed_endpoints,35520
-quad,wire_length_um,393619
+quad,wire_length_um,380651
 quad_eco1,bench_bf16_fma_per_cycle,22.985
 quad_eco1,bench_chain_edges_per_fma,5
 quad_eco1,bench_conflict_bank_fma_per_cycle,10.566
