@@ -549,11 +549,14 @@ power-groups:
 
 # Every check runs, and the target fails if any of them does.
 own-checks:
-	@mkdir -p $(CHECKS); status=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 || status=1; done; \
-	grep -h '^\(PASS\|FAIL\):' $(CHECKS)/scan_shift.txt $(CHECKS)/reset_x.txt $(CHECKS)/flat_timing.txt \
-	  $(CHECKS)/lane_latencies.txt $(CHECKS)/targets.txt $(CHECKS)/lane_workload.txt | tee $(CHECKS)/own_checks.txt; \
-	exit $$status
+	@mkdir -p $(CHECKS); status=0; rm -f $(CHECKS)/own_checks.txt; \
+	for check in $(OWN_CHECKS); do \
+	  report=$(CHECKS)/$$(echo $${check%-check} | tr - _).txt; rm -f $$report; \
+	  $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1 || status=1; \
+	  grep -h '^\(PASS\|FAIL\):' $$report >> $(CHECKS)/own_checks.txt 2>/dev/null || \
+	    { echo "FAIL: $$check gave no verdict, see $(CHECKS)/$$check.log" >> $(CHECKS)/own_checks.txt; status=1; }; \
+	done; \
+	cat $(CHECKS)/own_checks.txt; exit $$status
 
 # ============================================================================
 # Sign-off of both levels, outside continuous integration

@@ -32,9 +32,16 @@ the reset synchronizer's test bypass on the port itself. The flow now checks
 after the clock tree and after routing that every signal port meets buffers
 only (c576391), and stops otherwise. The check fails on this layout and
 passes on the layouts of run r25. Of the own checks, scan shift, four-state
-reset, flat timing, the fixed latencies in every lane and the lane workload
-trace passed, and the targets failed on the flat register skew at SS, 63.0 ps
-against 62.5 ps (32.3 ps at FF). The hand-off views read back clean.
+reset, flat timing and the fixed latencies in every lane passed, and the
+targets failed on the flat register skew at SS, 63.0 ps against 62.5 ps
+(32.3 ps at FF). The lane workload trace check did not run: the fold left
+``QUAD_DESIGN`` exported empty, which the recorder read as the project's
+root folder and stopped on. The summary of ``make own-checks`` lists only
+the verdict lines of the reports, so the missing check showed only in the
+target's exit status. Both are mended for run r25: the recorder takes the
+quad's design file when the variable is empty, and the summary prints a
+failure for any check that leaves no verdict. The hand-off views read back
+clean.
 
 Every bench figure of the quad in ``runs/signoff.csv`` equals that of
 release 1.1 (``quad_eco1``), the mutant survivors are the same (quad 21, 28,

@@ -51,6 +51,8 @@ r21    f808a50     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  0   
 r22    1252803     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  ..        0      7,652.9          ECO 1: 62 cells in, 60 out, none moved
 r23    54d748f     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0         0      5,466.6          release 1.1, --release, clean clone
 r23    54d748f     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  ..        0      7,652.9          release 1.1, ECO'd quad, hand-off views
+r24    ec57b6c     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0         0      5,466.6          folded RTL, lane unchanged
+r24    ec57b6c     quad    SIGNOFF FAIL     +37.7     0           +10.0 FF  ..        0      7,618.7          folded RTL: vrst_n port buffer, skew 63.0
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the

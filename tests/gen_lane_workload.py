@@ -44,7 +44,7 @@ def simulator_command(files, top):
 def record(work, period):
     # QUAD_DESIGN names another design file of the quad, such as an ECO's,
     # whose bench folder then also gives the recorder.
-    quad = json.loads((ROOT / os.environ.get("QUAD_DESIGN", "designs/quad.json")).read_text())
+    quad = json.loads((ROOT / (os.environ.get("QUAD_DESIGN") or "designs/quad.json")).read_text())
     bench = os.path.dirname(quad["bench"]["files"][0])
     sources = (["macros/fakeregfile_128x64.sv", f"{bench}/models/ICGx1_ASAP7_75t_R.sv"] + quad["files"]
                + quad["bench"]["files"] + [f"{bench}/vpu_tb_lane_record.sv"])
