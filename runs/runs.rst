@@ -53,6 +53,8 @@ r23    54d748f     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0   
 r23    54d748f     quad    SIGNOFF PASS     +28.2     0           +10.3 FF  ..        0      7,652.9          release 1.1, ECO'd quad, hand-off views
 r24    ec57b6c     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0         0      5,466.6          folded RTL, lane unchanged
 r24    ec57b6c     quad    SIGNOFF FAIL     +37.7     0           +10.0 FF  ..        0      7,618.7          folded RTL: vrst_n port buffer, skew 63.0
+r25    a4a2710     lane    SIGNOFF PASS     +39.6     0           +7.9 FF   0         0      5,492.9          memory port gates: 45.0 mW (62.9)
+r25    a4a2710     quad    SIGNOFF PASS     +45.8     0           +10.6 FF  ..        0      7,694.3          memory port gates: 247.6 mW (320.8)
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the

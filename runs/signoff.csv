@@ -3,18 +3,18 @@ lane,bench_cycles,7088
 lane,bench_lane_fma_per_cycle,2.854
 lane,bench_workload_from_ns,599.375
 lane,bench_workload_to_ns,5136.88
-lane,cell_area_um2,5466.58
+lane,cell_area_um2,5492.87
 lane,core_area_um2,12789.6
 lane,die_area_um2,13040.4
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.007809
+lane,hold_slack_ns,0.007861
 lane,period_ns,1.25
-lane,power_mw,62.9143
-lane,setup_slack_ns,0.039337
-lane,synth_cells,29409
-lane,timed_endpoints,28022
-lane,wire_length_um,324400
+lane,power_mw,44.9823
+lane,setup_slack_ns,0.039607
+lane,synth_cells,29457
+lane,timed_endpoints,28054
+lane,wire_length_um,322606
 quad,bench_bf16_fma_per_cycle,22.985
 quad,bench_chain_edges_per_fma,5
 quad,bench_conflict_bank_fma_per_cycle,10.566
@@ -46,20 +46,20 @@ quad,bench_store_lines_per_cycle_half_rate,0.489
 quad,bench_store_lines_per_cycle_short_distance,0.732
 quad,bench_workload_from_ns,599.375
 quad,bench_workload_to_ns,5136.88
-quad,cell_area_um2,7618.71
+quad,cell_area_um2,7694.26
 quad,core_area_um2,75442.8
 quad,die_area_um2,75797.6
-quad,excepted_endpoints,16498
+quad,excepted_endpoints,16500
 quad,exceptions,9
-quad,hold_slack_ns,0.009968
+quad,hold_slack_ns,0.010613
 quad,max_delays_ns,13.25
 quad,period_ns,1.25
-quad,power_mw,320.77
-quad,setup_slack_ns,0.037681
+quad,power_mw,247.598
+quad,setup_slack_ns,0.045776
 quad,sustained_fma_margin,0.416
-quad,synth_cells,40827
-quad,timed_endpoints,35520
-quad,wire_length_um,380651
+quad,synth_cells,40776
+quad,timed_endpoints,35553
+quad,wire_length_um,391684
 quad_eco1,bench_bf16_fma_per_cycle,22.985
 quad_eco1,bench_chain_edges_per_fma,5
 quad_eco1,bench_conflict_bank_fma_per_cycle,10.566
