@@ -16,19 +16,21 @@ hardened lane (``vpu_lane``, 92.88 x 140.40 um) east of it. Its ports and
 their behaviour are specified in the interface document, and its partition,
 budgets and floorplan in the plan. The chip places 128 quads.
 
-Release 1.1 is the quad of release 1.0 after ECO 1, a functional change of
-20 registers in the strip made on release 1.0's routed layout (section 10).
-The lane is the same. Figures below name the run that produced them. Every timing, power and drop
-figure that involves the memories is an estimate, because the memories have
-a typical timing view only, and their power is that of the kit's Liberty
-model at the workload (4.5 mW on average) with an estimated 1.5 mW added.
+Release 2.0 holds ECO 1 of release 1.1 in its RTL (section 10) and clocks
+each memory port through a clock gate of its own, which cuts the quad's power
+at the sustained workload from 320.8 mW to 247.6 mW (section 4). The ports,
+the outline and the pins are those of release 1.1. Figures below name the
+run that produced them. Every timing, power and drop figure that involves
+the memories is an estimate, because the memories have a typical timing
+view only, and their power is that of the kit's Liberty model at the
+workload with an estimated 1.5 mW added.
 
 2 Views
 =======
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 databases of both levels, and ``make signoff`` calls it after the sign-off
-runs, with the quad after ECO 1 (``HANDOFF_QUAD=build/eco1``). None of the views is committed. The table lists them.
+runs. None of the views is committed. The table lists them.
 
 ===========================  =======================================================  ================
 File                         Contents                                                 Written by
@@ -63,13 +65,19 @@ maximum delays and the hold exceptions between the two clocks), and these
 must be taken from the SDC files.
 
 ``MANIFEST`` in the same folder lists each file with its size and SHA-256.
-The views of release 1.1 come from its release run r23, and those of
-release 1.0 from its release run r21 of commit f808a50. Most figures of these
-notes are quoted from release 1.0's first release run, r19 of commit
-9d9d0d1, because ECO 1 left them unchanged to the last digit (run record
-r22). Those that it moved name run r22. The supply pins of the
-abstract and the models are made from the M9 straps in the same session,
-because the grid has no terminals of its own.
+The views of release 2.0 come from its release run r27, those of release 1.1
+from its release run r23 and those of release 1.0 from its release run r21.
+The supply pins of the abstract and the models are made from the M9 straps
+in the same session, because the grid has no terminals of its own.
+
+Against release 1.1, the abstract and the constraints have the same ports,
+pins and budgets. Both levels were placed and routed again, so the
+netlists, the parasitics, the GDS and the timing figures of the Liberty
+models are new. Each memory port is now clocked through its own ICG beside
+the memory, fed by a tap buffer of the register tree (80 gates, 40 taps and
+22 delay buffers in the quad with its lanes), and the netlists hold them.
+The mean register arrival in the SDC files' header rose from 369.7 ps to
+436.9 ps at SS, and the port delays count from it as before.
 
 ``scripts/read_back.py`` then reads the views back as an integrator would.
 The LEF, the three Liberty models and the netlist must agree on every port
@@ -124,16 +132,40 @@ The table gives the static drop and the power at the sustained workload.
 =====================================  ==============  ==============  ================
 Figure                                 VDD             VSS             Run
 =====================================  ==============  ==============  ================
-Quad grid, bump to lane pin            2.19%           1.95%           r19
-Lane grid, lane pin to cell            0.32%           0.32%           r19
+Quad grid, bump to lane pin            1.57%           1.53%           r25
+Lane grid, lane pin to cell            0.21%           0.23%           r25
 Limit, quad and lane                   2.5%, 0.5%      2.5%, 0.5%      ..
 =====================================  ==============  ==============  ================
 
 At the sustained workload (the quad bench's target kernel, 11.42 FMAs per
-cycle) the quad draws 320.7 mW at TT, of which each lane draws 62.9 mW
-(run r19). Activity comes from a simulation without cell delays, so glitch
+cycle) the quad draws 247.6 mW at TT, of which each lane draws 45.0 mW
+(run r25). Activity comes from a simulation without cell delays, so glitch
 power is left out. Each memory counts with its Liberty model's power and an
 estimated 1.5 mW more.
+
+The memories' power follows their activity. The kit's model charges
+1.345 pJ on each clock edge of a port, 1.08 mW at 800 MHz, and each port's
+clock now runs only in the cycles in which the port is enabled. In the
+workload a lane's bank is read in about 69% of cycles and written in about
+31%, and draws 2.26 mW in the model, against 4.52 mW with ungated clocks in
+release 1.1. The strip's eight buffers are read and written in about 95% of
+cycles and draw 4.3 mW each. A workload that keeps every bank port busy in
+every cycle raises the quad toward release 1.1's 320.8 mW, and an idle quad
+clocks no memory at all. The table gives the workload's power by group
+(``make power-groups``).
+
+=================================  ===========  ===========
+Group                              Lane, mW     Quad, mW
+=================================  ===========  ===========
+Memories, kit's model              18.10        34.40
+Memories, 1.5 mW added each        12.00        12.00
+Memory clock gates                 0.09         0.17
+Clock trees and other gates        1.94         3.14
+Registers                          4.98         9.42
+Logic                              7.86         8.53
+Four lanes                         ..           179.93
+Total                              44.98        247.60
+=================================  ===========  ===========
 
 The drop limit of 3% per rail is shared as 2.5% for the quad's grid (bump to
 lane pin) and 0.5% for the lane (lane pin to cell), because the two add.
@@ -153,18 +185,19 @@ registers, lanes included, from the routed trees.
 =======  ======  ==========================  ====================  ==========================
 Clock    Corner  Registers, ps               Memories from, ps     Sinks
 =======  ======  ==========================  ====================  ==========================
-vclk     SS      327.1 to 422.6              274.7                 33,001
-vclk     FF      200.2 to 264.0              165.2                 33,001
-hclk     SS      57.7 to 70.1                ..                    59
-hclk     FF      33.5 to 40.2                ..                    59
+vclk     SS      448.9 to 483.1              383.2                 33,001
+vclk     FF      266.7 to 301.8              227.4                 33,001
+hclk     SS      46.7 to 65.6                ..                    59
+hclk     FF      28.9 to 39.8                ..                    59
 =======  ======  ==========================  ====================  ==========================
 
-The mean register arrival at SS is 369.7 ps on ``vclk`` and 63.9 ps on
-``hclk``. The memories are clocked ahead of the registers on purpose
-(plan, section 10). The figures were read from the routed quad of r19 with
-the lanes' netlists and parasitics at each corner, with the derates in. The
-mean arrivals at SS also stand in the header of each SDC file, where the
-port delays count from them.
+The mean register arrival at SS in the SDC files' header is 436.9 ps on
+``vclk`` and 60.5 ps on ``hclk``, and the port delays count from it. The
+memories are clocked ahead of the registers on purpose, 66 ps at SS and
+41 ps at FF on average, behind their port clock gates (plan, section 10).
+The ``vclk`` figures were read from the routed quad of r25 with the lanes'
+netlists and parasitics at each corner, with the derates in, and the
+``hclk`` figures are the clock tree paths of the Liberty models of r25.
 
 The chip's tree must balance against the mean insertion delay at each
 corner. The Liberty models carry it in their clock-to-output and setup
@@ -194,8 +227,10 @@ Full scan covers every register but the reset synchronizers. The quad has
 16 chains between ``scan_in`` and ``scan_out``: three through each lane of
 2,098 flops each, three on ``vclk`` in the strip of 2,607 to 2,608 flops, and
 one on ``hclk`` of 56 flops. Chains 12 and 13 invert. ``scan_en`` shifts and
-also holds every clock gate open, and ``test_mode`` bypasses the reset
-synchronizers. Both must be low in functional operation. Shift is timed at
+also holds every register clock gate open, and ``test_mode`` bypasses the
+reset synchronizers. The 80 memory port gates have their test enables tied
+low and follow the memory enables while shifting, so the memories' contents
+are undefined after a shift. Both must be low in functional operation. Shift is timed at
 100 MHz on both clocks (``vpu_quad_shift.sdc``).
 
 8 Budgets and bus plan
@@ -210,15 +245,15 @@ also gates the link outputs and ``op_ready`` (interface document, section
 strip and the lanes, with each bus's flat slack, is section 8 of the plan.
 
 The table gives the worst figures of the SS Liberty model for each port
-group, from the read-back of the quad after ECO 1 (run r22).
+group, from the read-back of the views of run r25.
 
 =========  ======================================  ==========  ==========
 Group      Worst figure at SS                      Figure, ps  Room, ps
 =========  ======================================  ==========  ==========
-``op_``    setup at ``op_valid``                   471.3       585
-``ahb_``   setup at ``ahb_haddr[11]``              439.4       1,140
-``lr_``    setup at ``lr_link_up``                 393.8       530
-``st_``    clock-to-output at ``st_link_up``       328.2       530
+``op_``    setup at ``op_valid``                   447.7       585
+``ahb_``   setup at ``ahb_haddr[11]``              446.2       1,140
+``lr_``    setup at ``lr_link_up``                 400.3       530
+``st_``    setup at ``st_credit``                  268.5       530
 =========  ======================================  ==========  ==========
 
 A figure counts from the mean register clock edge, as the budgets do. The
@@ -243,11 +278,10 @@ The views and the figures above have these limits.
   ``-to`` points, and the SS and FF parasitics come from one process model.
 * The drop figures hold for the bump positions of ``signoff/quad_power.toml``
   only.
-* Six mutants survive the benches and have no proof (lane 91, 105, 106,
-  quad 21, 28, 108 in release 1.0's numbering). Run record r20 lists them
-  with their analysis, and run record r22 gives their numbers after ECO 1.
-* Hold margins are small: +7.8 ps in the lane at FF and +7.8 ps in flat
-  timing across both levels (run r19).
+* Some mutants survive the benches and have no proof (release 2.0's
+  numbers are in run record r25 and ``tests/mutants/README.rst``).
+* Hold margins are small: +7.9 ps in the lane at FF and +5.5 ps in flat
+  timing across both levels (run r25).
 
 10 Erratum of release 1.0
 =========================
@@ -281,3 +315,7 @@ worst ``lr_`` input of release 1.0, inside the room of 530 ps. The lane's
 views are those of release 1.0. The interface document states the new
 behaviour in sections 4 and 5, and run record r22 gives the cause, the
 patch and the figures.
+
+Release 2.0 holds the same change in its RTL, so a cache built to the
+interface document needs none of these workarounds with release 1.1 or
+2.0.
