@@ -124,8 +124,14 @@ where the chip's bumps meet the mesh.
 The analysis assumes a bump array at 50 um pitch for each rail with 16 um
 pads. Every bump row holds both rails, each VSS bump 26.4 um east of a VDD
 bump, and every bump is centred on one of its rail's M9 straps. The bump
-positions are those of ``signoff/quad_power.toml``. A chip whose bumps stand
-elsewhere must repeat the drop analysis.
+positions are those of ``signoff/quad_power.toml``, with the first VDD
+column at x 25.87 um and the first VSS column at x 2.27 um. Of the five
+phases that the array can take on the 10 um grid of M9 straps, this one
+gives the lowest drop on the worse rail, 1.57%. Two phases, with the first
+VDD column at 15.87 um or at 45.87 um, put one rail's columns far from the
+strip's memories and drop 2.61% and 2.91% there, over the 2.5% limit (run
+record r26). A chip whose bumps stand elsewhere must repeat the drop
+analysis.
 
 The table gives the static drop and the power at the sustained workload.
 
