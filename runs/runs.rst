@@ -55,7 +55,7 @@ r24    ec57b6c     lane    SIGNOFF PASS     +39.3     0           +7.8 FF   0   
 r24    ec57b6c     quad    SIGNOFF FAIL     +37.7     0           +10.0 FF  ..        0      7,618.7          folded RTL: vrst_n port buffer, skew 63.0
 r25    a4a2710     lane    SIGNOFF PASS     +39.6     0           +7.9 FF   0         0      5,492.9          memory port gates: 45.0 mW (62.9)
 r25    a4a2710     quad    SIGNOFF PASS     +45.8     0           +10.6 FF  ..        0      7,694.3          memory port gates: 247.6 mW (320.8)
-r26    b7253fe     quad    drop check       ..        ..          ..        ..        ..     ..               bump phase 25.87 um stays, 1.57%
+r26    a4a2710     quad    drop check       ..        ..          ..        ..        ..     ..               bump phase 25.87 um stays, 1.57%
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the
