@@ -9,15 +9,25 @@ A flip-flop on a gate's output is clocked by the gate's clock instead and
 takes the gate's enable or test enable as its enable. The kit's gate latches
 its enable while the clock is low, so in a cycle-based model the two forms
 load the same values at the same edges.
+
+A black box has no enable to take. Its clock pin on a gate's output is
+clocked by the gate's clock, and the gate's enable becomes a top output
+named after the box and pin, so that the pin is still compared: two gated
+clocks of one source tick alike exactly when their enables are equal.
 """
 
 import argparse
 import json
+import re
 import sys
 
 
 def bit_list(bits):
     return list(bits) if isinstance(bits, list) else [bits]
+
+
+def enable_port(instance, pin):
+    return "box__" + re.sub(r"[^A-Za-z0-9_]", "_", instance.lstrip("\\")) + "__" + pin + "_enable"
 
 
 def main():
@@ -27,8 +37,11 @@ def main():
     parser.add_argument("--gate", default="ICGx1_ASAP7_75t_R", help="clock gate cell")
     parser.add_argument("--pins", default="CLK,ENA,SE,GCLK",
                         help="clock, enable, test enable and gated clock pins")
+    parser.add_argument("--box", action="append", default=None,
+                        help="black box that may take a gated clock (default fakeregfile_128x64)")
     args = parser.parse_args()
     clock_pin, enable_pin, test_pin, gated_pin = args.pins.split(",")
+    boxes = set(args.box or ["fakeregfile_128x64"])
 
     with open(args.netlist) as handle:
         design = json.load(handle)
@@ -87,6 +100,22 @@ def main():
                 pins["EN"] = [joined]
             moved += 1
 
+        # box clock pins on a gated clock
+        pinned = 0
+        for name, cell in sorted(cells.items()):
+            if cell["type"] not in boxes:
+                continue
+            pins = cell["connections"]
+            for pin, bits in sorted(pins.items()):
+                if not any(b in gated for b in bit_list(bits)):
+                    continue
+                if len(bits) != 1:
+                    sys.exit(f"clock_enables: gated clock in the bus {name} pin {pin}")
+                source, enable = gated[bits[0]]
+                pins[pin] = [source]
+                module["ports"][enable_port(name, pin)] = {"direction": "output", "bits": [enable]}
+                pinned += 1
+
         # a gated clock that reaches anything but a flip-flop stays unsupported
         for name, cell in cells.items():
             directions = cell.get("port_directions") or {
@@ -96,7 +125,8 @@ def main():
                 if directions.get(pin, "input") != "output" and any(
                         b in gated for b in bit_list(bits)):
                     sys.exit(f"clock_enables: gated clock reaches {name} pin {pin}")
-        print(f"clock_enables: {len(gated)} gates, {moved} flip-flops on enables")
+        print(f"clock_enables: {len(gated)} gates, {moved} flip-flops on enables, "
+              f"{pinned} box clock pins with their enables compared")
 
     with open(args.out, "w") as handle:
         json.dump(design, handle)

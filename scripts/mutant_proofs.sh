@@ -33,7 +33,9 @@ mkdir -p "$out"
 # ============================================================================
 
 # Each scope is RTL only. Boxed modules become free inputs, which can only
-# add behaviour, so an equal result holds for the full design too.
+# add behaviour, so an equal result holds for the full design too. The
+# memory scope reads the memory's model as RTL, so that a change seen only
+# at the memory's pins is judged by what the memory then holds.
 scope() {
   clocks="vclk"
   constants="scan_en: 0"
@@ -61,6 +63,13 @@ scope() {
       resets="vrst_n: 0, hrst_n: 0"
       constants="scan_en: 0, test_mode: 0"
       cycles=10 ;;
+    memory)
+      top=vpu_sram_2p128x64
+      files="$(scripts/rtl_files.sh vpu_sram_2p128x64) macros/fakeregfile_128x64.sv"
+      clocks="clk"
+      resets=""
+      constants=""
+      cycles=0 ;;
     seq)
       top=vpu_seq
       files=$(scripts/rtl_files.sh vpu_seq)
@@ -77,7 +86,7 @@ scope() {
 # Proofs
 # ============================================================================
 
-printf '%-10s %-5s %-7s %-13s %-8s %-10s %-10s %-8s %s\n' \
+printf '%-12s %-5s %-7s %-13s %-8s %-10s %-10s %-8s %s\n' \
   mutant level number scope engine start result seconds verdict > "$report"
 
 # The equivalence checker starts from its reset sequence; the miter of the
@@ -87,6 +96,11 @@ declare -A origin=([checker]=reset [pdr]=zeros)
 status=0
 count=0
 while read -r name level number scope_name engine recipe expect budget; do
+  # open entries stay commented out and run only by name
+  if [ "$name" = "#" ] && [[ "$expect" == *.sed ]] && [[ "$wanted" == *" $level "* ]]; then
+    read -r name level number scope_name engine recipe expect budget \
+      <<< "$level $number $scope_name $engine $recipe $expect $budget"
+  fi
   case $name in ''|'#'*) continue ;; esac
   [ "$wanted" = "  " ] || [[ "$wanted" == *" $name "* ]] || continue
   count=$((count + 1))
@@ -134,7 +148,7 @@ while read -r name level number scope_name engine recipe expect budget; do
     verdict=FAIL
     status=1
   fi
-  printf '%-10s %-5s %-7s %-13s %-8s %-10s %-10s %-8s %s\n' \
+  printf '%-12s %-5s %-7s %-13s %-8s %-10s %-10s %-8s %s\n' \
     "$name" "$level" "$number" "$scope_name" "$engine" "${origin[$engine]:-..}" "$result" "$seconds" \
     "$verdict" | tee -a "$report"
 done < "$list"

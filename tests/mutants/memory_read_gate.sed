@@ -1,0 +1,2 @@
+# rtl/vpu_sram_2p128x64.sv
+s/^    \.enable      (rd_en),$/    .enable      (wr_en),/
