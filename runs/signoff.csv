@@ -60,48 +60,3 @@ quad,sustained_fma_margin,0.416
 quad,synth_cells,40776
 quad,timed_endpoints,35553
 quad,wire_length_um,391684
-quad_eco1,bench_bf16_fma_per_cycle,22.985
-quad_eco1,bench_chain_edges_per_fma,5
-quad_eco1,bench_conflict_bank_fma_per_cycle,10.566
-quad_eco1,bench_conflict_pair_fma_per_cycle,11.667
-quad_eco1,bench_conflict_phase_fma_per_cycle,11.664
-quad_eco1,bench_cycles,7088
-quad_eco1,bench_first_after_link,12
-quad_eco1,bench_first_after_reset,12
-quad_eco1,bench_fma_per_cycle,11.416
-quad_eco1,bench_fma_per_cycle_half_rate,11.768
-quad_eco1,bench_fma_per_cycle_short_distance,8.21
-quad_eco1,bench_fma_pipes,3
-quad_eco1,bench_lat_bank_to_operand,1
-quad_eco1,bench_lat_credit_to_store_valid,3
-quad_eco1,bench_lat_fma_forward,5
-quad_eco1,bench_lat_fma_store_path,26
-quad_eco1,bench_lat_load_store_path,18
-quad_eco1,bench_lat_load_store_worst,18
-quad_eco1,bench_lat_load_to_bank_write,6
-quad_eco1,bench_lat_store_path,13
-quad_eco1,bench_load_lines_per_cycle,0.952
-quad_eco1,bench_load_lines_per_cycle_bf16,0.955
-quad_eco1,bench_load_lines_per_cycle_half_rate,0.49
-quad_eco1,bench_load_lines_per_cycle_short_distance,0.648
-quad_eco1,bench_stall_cycles,104
-quad_eco1,bench_store_lines_per_cycle,0.951
-quad_eco1,bench_store_lines_per_cycle_bf16,0.957
-quad_eco1,bench_store_lines_per_cycle_half_rate,0.489
-quad_eco1,bench_store_lines_per_cycle_short_distance,0.732
-quad_eco1,bench_workload_from_ns,599.375
-quad_eco1,bench_workload_to_ns,5136.88
-quad_eco1,cell_area_um2,7652.88
-quad_eco1,core_area_um2,75442.8
-quad_eco1,die_area_um2,75797.6
-quad_eco1,excepted_endpoints,16498
-quad_eco1,exceptions,9
-quad_eco1,hold_slack_ns,0.010303
-quad_eco1,max_delays_ns,13.25
-quad_eco1,period_ns,1.25
-quad_eco1,power_mw,320.715
-quad_eco1,setup_slack_ns,0.028164
-quad_eco1,sustained_fma_margin,0.416
-quad_eco1,synth_cells,40827
-quad_eco1,timed_endpoints,35520
-quad_eco1,wire_length_um,394694
