@@ -72,18 +72,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=bf16",
-      "+test=latency",
-      "+test=loads",
-      "+test=stores",
-      "+test=link",
-      "+test=chaining",
-      "+test=conflicts",
-      "+test=special",
-      "+test=ahb",
-      "+test=resets",
-      "+test=random"
+      "+test=workload +cases=tests/cases",
+      "+test=bf16 +cases=tests/cases",
+      "+test=latency +cases=tests/cases",
+      "+test=loads +cases=tests/cases",
+      "+test=stores +cases=tests/cases",
+      "+test=link +cases=tests/cases",
+      "+test=chaining +cases=tests/cases",
+      "+test=conflicts +cases=tests/cases",
+      "+test=special +cases=tests/cases",
+      "+test=ahb +cases=tests/cases",
+      "+test=resets +cases=tests/cases",
+      "+test=random +cases=tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -68,7 +68,7 @@ while IFS= read -r plusargs; do
   [ -n "$plusargs" ] || continue
   count=$((count + 1))
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-  log="$out/run.$name.log"
+  log="$out/run.${name//\//_}.log"
   if timeout 300 "$out/obj/sim" $plusargs +period_ns=1.25 > "$log" 2>&1; then
     status=$(verdict "$log")
   else

@@ -157,9 +157,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ----------------------------------------------------------------------------
 
 # The workload run also holds the two reported mixes; power is taken over
-# the target kernel alone.
+# the target kernel alone. Every run of the quad bench names its case folder
+# (designs/quad.json), so the workload is given by its plusargs.
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=tests/cases"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
 

@@ -57,7 +57,11 @@ def record(work, period):
     trace = work / "ports.txt"
     trace.unlink(missing_ok=True)
     command = simulator_command(work / "files.f", "vpu_tb_lane_record")
-    command += [RUN, f"+period_ns={period}", f"+record={trace}"]
+    # the plusargs of the design file's workload run, which name the case folder
+    runs = [entry.split() for entry in quad["bench"]["plusargs"] if entry.split()[0] == RUN]
+    if len(runs) != 1:
+        fail(f"the quad's design file has {len(runs)} runs of {RUN}")
+    command += runs[0] + [f"+period_ns={period}", f"+record={trace}"]
     log = work / "sim.log"
     with log.open("w") as stream:
         try:
