@@ -56,6 +56,9 @@ r24    ec57b6c     quad    SIGNOFF FAIL     +37.7     0           +10.0 FF  ..  
 r25    a4a2710     lane    SIGNOFF PASS     +39.6     0           +7.9 FF   0         0      5,492.9          memory port gates: 45.0 mW (62.9)
 r25    a4a2710     quad    SIGNOFF PASS     +45.8     0           +10.6 FF  ..        0      7,694.3          memory port gates: 247.6 mW (320.8)
 r26    a4a2710     quad    drop check       ..        ..          ..        ..        ..     ..               bump phase 25.87 um stays, 1.57%
+r27    1a0170f     lane    SIGNOFF PASS     +39.6     0           +7.9 FF   0         0      5,492.9          release 2.0, --release, clean clone
+r27    1a0170f     quad    SIGNOFF PASS     +45.8     0           +10.6 FF  ..        0      7,694.3          release 2.0, own checks, hand-off views
+r27    29d818e     both    mutant proofs    ..        ..          ..        ..        ..     ..               quad 18 proved equal, 11 of 11 as expected
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the
