@@ -114,7 +114,16 @@ quad_95n      quad_lanes      differ      169
 
 Quad 18, the read gate of lane 1's bank 7 held open, is proved equal with
 the memory's model read as RTL. Lane 91, 105 and 106 and quad 22, 28 and 109
-stay open, and none of their proof attempts was repeated on the gated RTL.
+stay open. After the release run, the two open entries of ``proofs.txt``
+that had been tried on release 1.0's RTL were run by name on the gated RTL
+and again ended without an answer, which the target reports as FAIL:
+
+============  ==============  ==========  =======  ==========================
+Entry         Scope           Result      Seconds  Commit
+============  ==============  ==========  =======  ==========================
+lane_105      lane_forward    undecided   1,095    1a0170f, checker
+quad_22       seq             undecided   1,711    c2ff28d, PDR frame 3
+============  ==============  ==========  =======  ==========================
 
 4 Continuous integration
 =========================
