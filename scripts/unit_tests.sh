@@ -51,7 +51,9 @@ runs() {
       echo "+case=$seq/hazard"
       echo "+case=$seq/random +latency"
       echo "+case=$seq/random +starve"
-      echo "+case=$seq/sustained +flush_at=2000" ;;
+      echo "+case=$seq/sustained +flush_at=2000"
+      echo "+held=load"
+      echo "+held=store" ;;
     *)
       echo "" ;;
   esac

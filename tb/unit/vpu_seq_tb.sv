@@ -61,6 +61,8 @@ module vpu_seq_tb;
   string           case_path;
   bit              latency_mode;
   bit              starve;
+  bit              held;
+  string           held_op;
   bit              trace;
   int              flush_at;
   int              flush_length;
@@ -94,12 +96,11 @@ module vpu_seq_tb;
   int  flush_end;
 
   initial begin
-    if (!$value$plusargs("case=%s", case_path)) begin
-      $fatal(1, "no +case given");
-    end
     latency_mode = $test$plusargs("latency");
     // starving: load rows and store rows come and go at random
     starve       = $test$plusargs("starve");
+    // held: a lone load or store waits for its rows, then gets them
+    held         = $value$plusargs("held=%s", held_op);
     trace        = $test$plusargs("trace");
     if (!$value$plusargs("flush_at=%d", flush_at)) flush_at = -1;
     if (!$value$plusargs("flush_length=%d", flush_length)) flush_length = 3;
@@ -107,8 +108,26 @@ module vpu_seq_tb;
       ops[i]  = '0;
       pops[i] = '1;
     end
-    $readmemh({case_path, ".ops.hex"}, ops);
-    $readmemh({case_path, ".pops.hex"}, pops);
+    if (held) begin
+      op_t op;
+      if (held_op != "load" && held_op != "store") begin
+        $fatal(1, "+held=%s names neither load nor store", held_op);
+      end
+      op        = '0;
+      op.opcode = (held_op == "load") ? OPC_LOAD : OPC_STORE;
+      op.dest   = 8'd12;
+      op.src_a  = 8'd12;
+      op.count  = 6'd32;
+      ops[0]    = op;
+      pops[0]   = '0;
+      case_path = {"held ", held_op};
+    end else begin
+      if (!$value$plusargs("case=%s", case_path)) begin
+        $fatal(1, "no +case given");
+      end
+      $readmemh({case_path, ".ops.hex"}, ops);
+      $readmemh({case_path, ".pops.hex"}, pops);
+    end
     op_count = 0;
     while (op_count < MAX_OPS && pops[op_count] != '1) begin
       op_count++;
@@ -161,6 +180,10 @@ module vpu_seq_tb;
         row_valid    <= ($urandom_range(9) < 3) ? '0 : '1;
         rows_free    <= 8'(rows_left);
         strobes_free <= 5'(strobes_left);
+      end
+      if (held) begin
+        row_valid <= (held_op == "load" && !rows_given) ? '0 : '1;
+        rows_free <= (held_op == "store" && !rows_given) ? 8'd0 : 8'd128;
       end
     end
   end
@@ -811,6 +834,76 @@ module vpu_seq_tb;
   end
 
   // ==========================================================================
+  // Stall events of a held operation
+  // ==========================================================================
+
+  // The operation is held in stage 1 from its offer to its pop, and in stage
+  // 2 for HELD_CYCLES cycles after the pop, until its rows are given. The
+  // stall event must be high for exactly the held cycles, one cycle late, and
+  // low in every other cycle, the pop cycle included.
+  localparam int HELD_CYCLES = 200;
+
+  bit    rows_given;
+  int    offered_at;
+  int    popped_at;
+  int    stage1_cycles;
+  int    stage1_stalls;
+  int    stage2_cycles;
+  int    stage2_stalls;
+  int    first_miss;
+  int    free_cycles;
+  int    free_stalls;
+  int    first_extra;
+
+  assign rows_given = popped_at >= 0 && cycle > popped_at + HELD_CYCLES;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      offered_at    <= -1;
+      popped_at     <= -1;
+      stage1_cycles <= 0;
+      stage1_stalls <= 0;
+      stage2_cycles <= 0;
+      stage2_stalls <= 0;
+      first_miss    <= -1;
+      free_cycles   <= 0;
+      free_stalls   <= 0;
+      first_extra   <= -1;
+    end else if (held) begin
+      int event_cycle;
+      event_cycle = cycle - 1;
+      if (head_valid && offered_at < 0) begin
+        offered_at <= cycle;
+      end
+      if (head_pop && popped_at < 0) begin
+        popped_at <= cycle;
+      end
+      if (offered_at >= 0 && event_cycle >= offered_at && popped_at < 0) begin
+        stage1_cycles <= stage1_cycles + 1;
+        stage1_stalls <= stage1_stalls + int'(ev_stall);
+        if (!ev_stall && first_miss < 0) begin
+          first_miss <= event_cycle;
+        end
+      end else if (popped_at >= 0 && event_cycle > popped_at && event_cycle <= popped_at + HELD_CYCLES) begin
+        stage2_cycles <= stage2_cycles + 1;
+        stage2_stalls <= stage2_stalls + int'(ev_stall);
+        if (!ev_stall && first_miss < 0) begin
+          first_miss <= event_cycle;
+        end
+      end else if (cycle > 0) begin
+        free_cycles <= free_cycles + 1;
+        free_stalls <= free_stalls + int'(ev_stall);
+        if (ev_stall && first_extra < 0) begin
+          first_extra <= event_cycle;
+        end
+      end
+      if (!rows_given && (ld_start || st_reserve)) begin
+        fail($sformatf("held %s left issue before its rows were given", held_op));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Latency, flush and the end of the run
   // ==========================================================================
 
@@ -918,7 +1011,7 @@ module vpu_seq_tb;
     wait (index == op_count);
     wait (!busy && idle_cycles > 30);
     repeat (4) @(posedge clk);
-    if (!latency_mode && !starve && !flushed && cycle > 0) begin
+    if (!latency_mode && !starve && !held && !flushed && cycle > 0) begin
       checks++;
       if (pop_misses != 0) begin
         fail($sformatf("%0d pops differ from the model", pop_misses));
@@ -930,7 +1023,7 @@ module vpu_seq_tb;
     if (!flushed && reserves != stores_popped) begin
       fail($sformatf("%0d st_reserve pulses for %0d stores", reserves, stores_popped));
     end
-    if (!latency_mode && last_start > first_start) begin
+    if (!latency_mode && first_start >= 0 && last_start > first_start) begin
       $display("measured fma_per_cycle %0.2f over cycles %0d to %0d, last pop %0d",
                4.0 * real'(elements) / real'(last_start - first_start + 1),
                first_start, last_start, pops[op_count-1]);
@@ -940,13 +1033,28 @@ module vpu_seq_tb;
     end
     $display("result words delayed by 0, 1, 2 cycles: %0d %0d %0d", delayed_words[0], delayed_words[1],
              delayed_words[2]);
-    if (!latency_mode && delayed_words[1] + delayed_words[2] == 0) begin
+    if (!latency_mode && !held && delayed_words[1] + delayed_words[2] == 0) begin
       fail("no result word was delayed, so the write delay went unchecked");
     end
     if (starve) begin
       $display("%0d stores reserved with at most one row to spare", tight_reserves);
       if (tight_reserves == 0) begin
         fail("no store met a nearly full store buffer");
+      end
+    end
+    if (held) begin
+      $display("held %s: offered in cycle %0d, popped in cycle %0d, rows given in cycle %0d", held_op,
+               offered_at, popped_at, popped_at + HELD_CYCLES + 1);
+      $display("held %s: stall events in %0d of %0d stage-1 cycles, %0d of %0d stage-2 cycles, %0d of %0d other cycles",
+               held_op, stage1_stalls, stage1_cycles, stage2_stalls, stage2_cycles, free_stalls, free_cycles);
+      checks += 2;
+      if (stage2_cycles != HELD_CYCLES || stage1_stalls + stage2_stalls != stage1_cycles + stage2_cycles) begin
+        fail($sformatf("held %s: stall events in %0d of %0d held cycles, first missed in cycle %0d", held_op,
+                       stage1_stalls + stage2_stalls, stage1_cycles + stage2_cycles, first_miss));
+      end
+      if (free_stalls != 0) begin
+        fail($sformatf("held %s: stall events in %0d cycles with nothing held, the first in cycle %0d", held_op,
+                       free_stalls, first_extra));
       end
     end
     $display("%0d checks, %0d errors", checks, errors);
