@@ -923,6 +923,275 @@ module vpu_ahb_regs_tb;
     check(window_errors > 0 && window_okays > 0, "both answers seen in the window");
   endtask
 
+  // ==========================================================================
+  // CTRL writes around short vrst_n pulses
+  // ==========================================================================
+
+  longint vclk_reset_fall;
+  longint vclk_release;
+
+  always @(negedge vclk_rst_n)
+    vclk_reset_fall = $time;
+
+  always @(posedge vclk_rst_n)
+    vclk_release = $time;
+
+  int ctrl_writes;
+  int ctrl_errors;
+  int ctrl_okays;
+  int ctrl_landed_after_error;
+  int ctrl_landed_after_cut;
+  int ctrl_okay_in_reset;
+  int ctrl_okay_lost;
+
+  task automatic clear_ctrl_tally();
+    ctrl_writes             = 0;
+    ctrl_errors             = 0;
+    ctrl_okays              = 0;
+    ctrl_landed_after_error = 0;
+    ctrl_landed_after_cut   = 0;
+    ctrl_okay_in_reset      = 0;
+    ctrl_okay_lost          = 0;
+  endtask
+
+  task automatic show_ctrl_tally(input string what);
+    $display("%s: %0d writes, %0d ERROR, %0d OKAY, %0d landed after ERROR, %0d landed after a cut OKAY, %0d OKAY in reset, %0d OKAY after the release lost",
+             what, ctrl_writes, ctrl_errors, ctrl_okays, ctrl_landed_after_error, ctrl_landed_after_cut,
+             ctrl_okay_in_reset, ctrl_okay_lost);
+  endtask
+
+  // Waits for the vclk domain to be back and settled, then reads CTRL after
+  // a word write of COUNT_EN around one vrst_n pulse, and clears it again.
+  // Only a write whose address phase ended after the release edge is a new
+  // write to a running domain, and it must read 1 when answered OKAY. Any
+  // other write finished before vrst_n fell and was cleared by it, was cut
+  // by it, or was issued into the reset and is owed ERROR. None of these may
+  // take effect after the release, whatever its answer, so CTRL reads 0.
+  task automatic check_ctrl_after_pulse(input result_t write, input int width_ps, input string what);
+    logic [31:0] value;
+    logic        fresh;
+    logic        in_reset;
+    string       answer;
+    string       trial;
+
+    wait (vclk_rst_n === 1'b1);
+    vclk_cycles(32);
+    hclk_cycles(2);
+    read_ok(ADDR_CTRL, value);
+
+    fresh    = write.address_time > vclk_release;
+    in_reset = write.address_time > vclk_reset_fall && !fresh;
+    answer   = "OKAY";
+    if (write.error)
+      answer = "ERROR";
+    trial    = $sformatf("%s, pulse %0d ps, fall and release %0d and %0d ps after the address phase, %s after %0d waits",
+                         what, width_ps, vclk_reset_fall - write.address_time, vclk_release - write.address_time,
+                         answer, write.waits);
+    ctrl_writes++;
+    if (write.error)
+      ctrl_errors++;
+    else
+      ctrl_okays++;
+
+    check(write.shape_ok, {trial, ": shape"});
+    if (write.error) begin
+      check(value === 32'd0, $sformatf("%s: write answered ERROR took effect, CTRL 0x%08h", trial, value));
+      if (value !== 32'd0)
+        ctrl_landed_after_error++;
+    end else if (fresh) begin
+      check(value === 32'h1, $sformatf("%s: write after the release answered OKAY is lost, CTRL 0x%08h", trial, value));
+      if (value !== 32'h1)
+        ctrl_okay_lost++;
+    end else begin
+      check(value === 32'd0, $sformatf("%s: write cut by vrst_n took effect, CTRL 0x%08h", trial, value));
+      if (value !== 32'd0)
+        ctrl_landed_after_cut++;
+    end
+    if (in_reset) begin
+      check(write.error === 1'b1, {trial, ": write issued into the reset not answered ERROR"});
+      if (write.error !== 1'b1)
+        ctrl_okay_in_reset++;
+    end
+
+    if (value !== 32'd0)
+      write_ok(ADDR_CTRL, 32'd0);
+  endtask
+
+  // A write on an idle bus, vrst_n falling from 4 ns before to 6 ns after
+  // the end of its address phase in steps of 100 ps. Falls from 16 ns before
+  // in steps of 300 ps add writes issued into the reset and, after the
+  // shorter pulses, writes to a domain already out of reset. The extra
+  // 37 ps keeps the fall and the rise off every clock edge.
+  task automatic test_ctrl_write_pulses();
+    result_t result;
+    longint  address_end;
+    longint  fall_time;
+    int      widths [6];
+    int      width_ps;
+    int      trial;
+    int      lead;
+    logic    pulse_done;
+
+    widths = '{300, vclk_ps, vclk_ps * 3 / 2, 2 * vclk_ps, 3 * vclk_ps, 4 * vclk_ps};
+    clear_ctrl_tally();
+    trial = 0;
+    foreach (widths[w]) begin
+      for (int offset_ps = -16000; offset_ps <= 6000; offset_ps += (offset_ps < -4000) ? 300 : 100) begin
+        width_ps    = widths[w];
+        lead        = (3 + trial % 5 + ((offset_ps < -4000) ? -offset_ps / HCLK_PS : 0)) * HCLK_PS;
+        address_end = next_hclk_edge($time) + longint'(lead);
+        fall_time   = address_end + longint'(offset_ps) + 37;
+        trial++;
+
+        results.delete();
+        queue_transfer(ADDR_CTRL, 1'b1, 32'h1, 3'd2, 2'b10, address_end - longint'(HCLK_PS));
+        pulse_done = 1'b0;
+        fork
+          begin
+            #(fall_time - $time);
+            vclk_reset_pulse(width_ps);
+            pulse_done = 1'b1;
+          end
+        join_none
+        wait_results(1);
+        wait (pulse_done === 1'b1);
+        if (results.size() != 1)
+          continue;
+        result = results.pop_front();
+        check(result.address_time == address_end, "CTRL write at its address edge");
+        check_ctrl_after_pulse(result, width_ps, "CTRL write on an idle bus");
+      end
+    end
+    show_ctrl_tally("CTRL writes across short vrst_n pulses");
+  endtask
+
+  // A STATUS read or a STALLS write, then back to back a write of COUNT_EN,
+  // with vrst_n falling 0 to 6 ns after the write's address phase and low
+  // for one to three vclk cycles. The write is cut or already done when
+  // vrst_n falls, so CTRL reads 0 whatever the answer.
+  task automatic test_ctrl_write_behind();
+    result_t result;
+    longint  start_edge;
+    int      width_ps;
+    int      offset;
+    int      trial;
+    int      lead;
+    logic    pulse_done;
+
+    clear_ctrl_tally();
+    trial = 0;
+    for (int first = 0; first < 2; first++) begin
+      for (int cycles = 1; cycles <= 3; cycles++) begin
+        for (int offset_ps = 0; offset_ps < 6000; offset_ps += 100) begin
+          width_ps   = cycles * vclk_ps;
+          offset     = offset_ps + 37;
+          lead       = (2 + trial % 5) * HCLK_PS;
+          start_edge = next_hclk_edge($time) + longint'(lead);
+          trial++;
+
+          results.delete();
+          if (first == 0)
+            queue_transfer(ADDR_STATUS, 1'b0, 0, 3'd2, 2'b10, start_edge);
+          else
+            queue_transfer(ADDR_STALLS, 1'b1, 32'hFFFF_FFFF, 3'd2, 2'b10, start_edge);
+          queue_transfer(ADDR_CTRL, 1'b1, 32'h1);
+          pulse_done = 1'b0;
+          fork
+            begin
+              wait (data_active === 1'b1 && data_result.request.write === 1'b1 &&
+                    data_result.request.addr == ADDR_CTRL);
+              #(data_result.address_time + longint'(offset) - $time);
+              vclk_reset_pulse(width_ps);
+              pulse_done = 1'b1;
+            end
+          join_none
+          wait_results(2);
+          wait (pulse_done === 1'b1);
+          if (results.size() != 2)
+            continue;
+          check(!results[0].error && results[0].shape_ok &&
+                (first == 1 || results[0].rdata === 32'h0000_0007), "access ahead of the CTRL write");
+          result = results[1];
+          check(vclk_reset_fall > result.address_time, "vrst_n falls after the write's address phase");
+          check_ctrl_after_pulse(result, width_ps, (first == 0) ? "CTRL write behind a STATUS read" : "CTRL write behind a STALLS write");
+        end
+      end
+    end
+    show_ctrl_tally("CTRL writes cut behind another access");
+  endtask
+
+  // ==========================================================================
+  // Window after short vrst_n pulses
+  // ==========================================================================
+
+  // Each short pulse is followed by one STATUS read whose address phase ends
+  // at the probe-th hclk edge after the release edge, on an idle bus or with
+  // another STATUS read in flight when vrst_n falls. The latest ERROR of
+  // each is reported, and it must lie inside the probed range.
+  task automatic measure_short_pulse_window();
+    localparam int PROBES = 24;
+    result_t result;
+    longint  start_edge;
+    longint  fall_time;
+    longint  release_expected;
+    longint  probe_edge;
+    longint  after_ps;
+    longint  latest_ps [2];
+    int      latest_edge [2];
+    int      latest_width [2];
+    int      widths [5];
+    int      pulses;
+    int      delay;
+
+    widths       = '{300, vclk_ps, 2 * vclk_ps, 3 * vclk_ps, 4 * vclk_ps};
+    latest_ps    = '{-1, -1};
+    latest_edge  = '{0, 0};
+    latest_width = '{0, 0};
+    pulses       = 0;
+    foreach (widths[w]) begin
+      for (int in_flight = 0; in_flight < 2; in_flight++) begin
+        for (int phase = 0; phase < 8; phase++) begin
+          for (int probe = 1; probe <= PROBES; probe++) begin
+            delay            = in_flight * 300 + phase * 450 + 37;
+            start_edge       = next_hclk_edge($time) + 2 * longint'(HCLK_PS);
+            fall_time        = start_edge + longint'(delay);
+            release_expected = next_vclk_edge(fall_time + longint'(widths[w])) + 2 * longint'(vclk_ps);
+            probe_edge       = next_hclk_edge(release_expected) + longint'(probe) * longint'(HCLK_PS) - longint'(HCLK_PS);
+
+            results.delete();
+            if (in_flight == 1)
+              queue_transfer(ADDR_STATUS, 1'b0, 0, 3'd2, 2'b10, start_edge - longint'(HCLK_PS));
+            queue_transfer(ADDR_STATUS, 1'b0, 0, 3'd2, 2'b10, probe_edge - longint'(HCLK_PS));
+            #(fall_time - $time);
+            vclk_reset_pulse(widths[w]);
+            pulses++;
+            wait_results(in_flight + 1);
+            check(vclk_release == release_expected, "release edge where expected");
+            if (results.size() == in_flight + 1) begin
+              foreach (results[i]) begin
+                check(results[i].shape_ok, "read around a short pulse shape");
+                check(results[i].error || results[i].rdata === 32'h0000_0007, "read around a short pulse is ERROR or right");
+              end
+              result   = results[in_flight];
+              after_ps = result.address_time - vclk_release;
+              if (result.error && after_ps > latest_ps[in_flight]) begin
+                latest_ps[in_flight]    = after_ps;
+                latest_edge[in_flight]  = int'((result.address_time - next_hclk_edge(vclk_release)) / longint'(HCLK_PS)) + 1;
+                latest_width[in_flight] = widths[w];
+              end
+            end
+            wait (vclk_rst_n === 1'b1);
+            vclk_cycles(32);
+          end
+        end
+      end
+    end
+    $display("window after short pulse: latest ERROR %0d ps after the release edge (hclk edge %0d, pulse %0d ps) on an idle bus, %0d ps (hclk edge %0d, pulse %0d ps) with a read in flight, over %0d pulses",
+             latest_ps[0], latest_edge[0], latest_width[0], latest_ps[1], latest_edge[1], latest_width[1], pulses);
+    foreach (latest_ps[i])
+      check(latest_ps[i] >= 0 && latest_edge[i] < PROBES, "latest ERROR after a short pulse inside the probed range");
+  endtask
+
   // hrst_n alone while a request crosses, then an access at once
   task automatic test_hclk_reset_in_flight();
     logic [31:0] value;
@@ -962,8 +1231,10 @@ module vpu_ahb_regs_tb;
     end
     expect_events_exact("after hrst_n on reads");
 
-    // a CTRL write in flight never disturbs the configuration or counters,
-    // which go on counting through the reset
+    // A CTRL write in flight never disturbs the configuration or counters,
+    // which go on counting through the reset. An event in every vclk cycle
+    // makes sure that some fall inside it, since at a slow vclk the reset
+    // spans only three or four cycles.
     for (int n = 0; n < 30; n++) begin
       delay_ps = 1900 + n * 173;
       results.delete();
@@ -971,7 +1242,7 @@ module vpu_ahb_regs_tb;
       #(delay_ps);
       hrst_pin = 1'b0;
       ops_before = event_count[0];
-      event_percent = 90;
+      event_percent = 100;
       #(2 * HCLK_PS);
       hrst_pin = 1'b1;
       pending.delete();
@@ -1013,6 +1284,9 @@ module vpu_ahb_regs_tb;
     test_vclk_reset_pulses();
     test_vclk_reset_races();
     test_vclk_reset_window();
+    test_ctrl_write_pulses();
+    test_ctrl_write_behind();
+    measure_short_pulse_window();
     test_hclk_reset_in_flight();
 
     $display("vclk period %0d ps, %0d late synchronizer resolutions", vclk_ps, late_count);
@@ -1025,7 +1299,7 @@ module vpu_ahb_regs_tb;
   end
 
   initial begin
-    #50_000_000;
+    #1_000_000_000;
     $error("watchdog");
     $finish;
   end
