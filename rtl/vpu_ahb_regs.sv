@@ -45,6 +45,8 @@ module vpu_ahb_regs (
   logic [31:0] response_data;
   logic        domain_up_vclk;
   logic        domain_up_hclk;
+  logic        reset_seen_hclk;
+  logic        reset_seen_vclk;
 
   // only CTRL bits 1:0 are writable
   /* verilator lint_off UNUSEDSIGNAL */
@@ -75,7 +77,8 @@ module vpu_ahb_regs (
     .request_wdata (request_wdata),
     .acknowledge   (acknowledge_hclk),
     .response_data (response_data),
-    .domain_up     (domain_up_hclk)
+    .domain_up     (domain_up_hclk),
+    .reset_seen    (reset_seen_hclk)
   );
 
   // ==========================================================================
@@ -100,6 +103,12 @@ module vpu_ahb_regs (
     .data_out (domain_up_hclk)
   );
 
+  vpu_sync u_reset_seen_sync (
+    .clk      (vclk),
+    .data_in  (reset_seen_hclk),
+    .data_out (reset_seen_vclk)
+  );
+
   // ==========================================================================
   // vclk side
   // ==========================================================================
@@ -114,6 +123,7 @@ module vpu_ahb_regs (
     .acknowledge      (acknowledge_vclk),
     .response_data    (response_data),
     .domain_up        (domain_up_vclk),
+    .reset_seen       (reset_seen_vclk),
     .ev_op_accepted   (ev_op_accepted),
     .ev_fma_issued    (ev_fma_issued),
     .ev_stall         (ev_stall),

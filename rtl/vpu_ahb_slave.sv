@@ -28,13 +28,17 @@ module vpu_ahb_slave
   output logic [1:0]  request_wdata,
   input  logic        acknowledge,
   input  logic [31:0] response_data,
-  input  logic        domain_up
+  input  logic        domain_up,
+  output logic        reset_seen
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5651_0100 | 32'(FMA_PIPES);
 
   // cycles without a new request after reset or an abort, see the guard
   localparam logic [2:0] GUARD_CYCLES = 3'd6;
+
+  // cycles that domain_up must stay high before a request leaves
+  localparam logic [2:0] SETTLE_CYCLES = 3'd6;
 
   typedef enum logic [2:0] {
     ST_IDLE,
@@ -122,13 +126,45 @@ module vpu_ahb_slave
   assign guard_done = (guard == 3'd0);
 
   // ==========================================================================
+  // Reset handshake
+  // ==========================================================================
+
+  // The vclk side comes out of reset only once reset_seen has reached it:
+  // this side has seen domain_up low, holds no request and has waited out
+  // the guard, so a request launched before the reset is gone from the
+  // crossing. Without it a request launched into a domain already in reset
+  // could be taken after the release and answered ERROR here.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b0;
+    else
+      reset_seen <= !domain_up && !request && guard_done;
+  end
+
+  // A request leaves only after domain_up has been high for six cycles. A
+  // reset_seen from the reset before may still be on its way to the vclk
+  // side when vrst_n falls again, and let that side come up at once; this
+  // side must not launch on the short window of domain_up between the two.
+  logic [2:0] settle;
+  logic       settle_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !domain_up)
+      settle <= SETTLE_CYCLES;
+    else if (settle != 3'd0)
+      settle <= settle - 3'd1;
+  end
+
+  assign settle_done = (settle == 3'd0);
+
+  // ==========================================================================
   // Transfer state
   // ==========================================================================
 
   logic launch;
 
   // A request leaves only once the previous acknowledge has fallen.
-  assign launch = (state == ST_WAIT) && domain_up && !acknowledge && guard_done;
+  assign launch = (state == ST_WAIT) && domain_up && !acknowledge && guard_done && settle_done;
 
   always_comb begin
     state_next = state;

@@ -13,6 +13,7 @@ module vpu_ahb_vclk_regs (
   output logic        acknowledge,
   output logic [31:0] response_data,
   output logic        domain_up,
+  input  logic        reset_seen,
 
   input  logic        ev_op_accepted,
   input  logic        ev_fma_issued,
@@ -36,26 +37,22 @@ module vpu_ahb_vclk_regs (
   // Handshake
   // ==========================================================================
 
-  // After reset a request is taken only once request has been seen low. A
-  // request answered just before the reset can still look high here, and
-  // answering it again would put a second acknowledge in front of the next
-  // request. A request cut off by the reset is given up by the hclk side,
-  // which always sees domain_up low: it stays low for three vclk cycles,
-  // longer than an hclk period.
-  logic armed;
+  // After reset the domain comes up, and takes requests, only once the hclk
+  // side reports through reset_seen that it has seen domain_up low and holds
+  // no request, and request is seen low here. A request launched before the
+  // hclk side saw the reset, or answered just before it, is then gone from
+  // the crossing and cannot be taken, or answered twice, after the release.
   logic take;
 
-  assign take = request & armed & !acknowledge;
+  assign take = request & domain_up & !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed       <= 1'b0;
       acknowledge <= 1'b0;
       domain_up   <= 1'b0;
     end else begin
-      domain_up <= 1'b1;
-      if (!request)
-        armed <= 1'b1;
+      if (reset_seen && !request)
+        domain_up <= 1'b1;
       if (take)
         acknowledge <= 1'b1;
       else if (!request)

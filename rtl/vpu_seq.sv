@@ -896,7 +896,7 @@ module vpu_seq
       ev_stall      <= 1'b0;
     end else begin
       ev_fma_issued <= fma_commit;
-      ev_stall      <= head_valid && !head_pop;
+      ev_stall      <= (s2_valid && !s2_commit) || (head_valid && !head_pop);
     end
   end
 

@@ -142,6 +142,7 @@ module vpu_ahb_regs_tb;
   logic held_domain_up;
   logic held_acknowledge;
   logic held_request;
+  logic held_reset_seen;
 
   initial begin
     late_count = 0;
@@ -186,6 +187,17 @@ module vpu_ahb_regs_tb;
       @(posedge vclk);
       #1;
       release dut.u_request_sync.stage1;
+    end
+  end
+
+  always @(dut.u_reset_seen_sync.data_in) begin
+    if (late_sync && next_vclk_edge($time) - $time < SETTLE_PS && $urandom_range(1) == 1) begin
+      late_count++;
+      held_reset_seen = dut.u_reset_seen_sync.stage1;
+      force dut.u_reset_seen_sync.stage1 = held_reset_seen;
+      @(posedge vclk);
+      #1;
+      release dut.u_reset_seen_sync.stage1;
     end
   end
 
