@@ -242,6 +242,63 @@ if {$tap_source_buffer ne ""} {
   estimate_parasitics -placement
 }
 
+# The rounds' model of the wire and source buffer can swing between tree
+# levels and leave a memory late, or earlier than the trim can reach. Such
+# a memory is tried on the nearest tree buffers of suitable arrival, each
+# measured in turn, and keeps the one that leaves the least lead to trim,
+# or else the earliest.
+proc connect_tap {tap node} {
+  lassign $tap memory buffer x y wire source
+  set head  [expr {$source eq "" ? $buffer : $source}]
+  set input [$head findITerm A]
+  $input disconnect
+  $input connect [[$node findITerm Y] getNet]
+  if {$source ne ""} {
+    place_next_to $source $node
+  }
+}
+
+set trim_most [expr {$tap_delays_most * $tap_delay_step}]
+set searched  0
+foreach tap $taps {
+  lassign $tap memory buffer x y
+  set excess [expr {[lead $memory] - $memory_lead}]
+  if {$excess >= -$tap_tolerance / 2.0 && $excess <= $trim_most} {
+    continue
+  }
+  set latest     [expr {[feeder_arrival $memory] - $memory_lead - $memory_gate_delay - $tap_delay}]
+  set candidates {}
+  foreach inst $tree {
+    set arrival [arrival [$inst getName]/Y]
+    if {$arrival <= $latest && $arrival >= $latest - $tap_search_span} {
+      set box [$inst getBBox]
+      lappend candidates [list $inst [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]]
+    }
+  }
+  set best {}
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 $tap_search_nodes-1] {
+    set node [lindex $candidate 0]
+    connect_tap $tap $node
+    estimate_parasitics -placement
+    set excess [expr {[lead $memory] - $memory_lead}]
+    set fits   [expr {$excess >= -$tap_tolerance / 2.0}]
+    if {$best eq "" || ($fits && ![lindex $best 2]) ||
+        ($fits && $excess < [lindex $best 1]) || (!$fits && ![lindex $best 2] && $excess > [lindex $best 1])} {
+      set best [list $node $excess $fits]
+    }
+  }
+  if {$best ne ""} {
+    connect_tap $tap [lindex $best 0]
+    puts [format "memory tap: %s measured on %d tree buffers, %s leaves %.1f ps to trim" \
+      [$memory getName] [llength [lrange $candidates 0 $tap_search_nodes-1]] [[lindex $best 0] getName] [lindex $best 1]]
+    incr searched
+  }
+}
+if {$searched} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # The tree's levels lie tens of ps apart. The lead is then trimmed by the
 # tap buffer's size, and by delay buffers ahead of it while each one brings
 # the lead nearer.

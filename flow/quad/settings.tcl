@@ -126,9 +126,12 @@ set clock_gate_cell      ICGx4_ASAP7_75t_L
 # tree buffer weighs each micron of that wire as tap_cost_per_micron ps, and
 # aims half a tap_delay_step early. The size of the tap buffer and up to
 # tap_delays_most delay buffers ahead of it trim the lead, and a memory more
-# than tap_tolerance off its lead stops the stage. Each memory pin is behind
-# its port's clock gate (memory_gate_of_pin, beside memory_instance in the
-# wrapper), which takes about memory_gate_delay and is counted in the lead.
+# than tap_tolerance off its lead stops the stage. A memory that the rounds
+# leave outside the trim's reach is measured on up to tap_search_nodes tree
+# buffers, those within tap_search_span ps before the latest useful arrival.
+# Each memory pin is behind its port's clock gate (memory_gate_of_pin, beside
+# memory_instance in the wrapper), which takes about memory_gate_delay and is
+# counted in the lead.
 #
 # The memories stand in the west band, up to about 100 um from the tree
 # buffers of the right arrival. A source buffer beside the tree buffer,
@@ -152,6 +155,8 @@ set tap_delay_buffers    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L 
 set tap_delay_step       15
 set tap_delays_most      6
 set tap_source_buffer    BUFx4_ASAP7_75t_L
+set tap_search_span      400
+set tap_search_nodes     16
 set tap_source_delay     15
 
 # A register more than early_clock_limit ps ahead of the registers' mean
