@@ -72,11 +72,14 @@ Port                 Dir    Width  Clock   Function
 An operation is transferred when ``op_valid`` and ``op_ready`` are both high at
 a ``vclk`` edge. ``op_ready`` comes from a register and does not depend on
 ``op_valid`` in the same cycle. The quad queues up to four accepted
-operations. ``op_ready`` is high in a cycle when the queue held fewer than
-four operations at the edge before and that edge did not fill its last free
-entry, so an operation that leaves the queue frees an entry for a transfer
-two edges later. Operations execute in the order they are accepted, and
-every operation behaves as if the previous one had completed.
+operations. An operation leaves the queue when it enters the second issue
+stage (plan, section 5.2), so one more can wait there (a load for its rows, a
+store for store buffer rows), and a no-operation code leaves the queue as
+soon as it is the oldest. ``op_ready`` is high in a cycle when the queue held
+fewer than four operations at the edge before and that edge did not fill its
+last free entry, so an operation that leaves the queue frees an entry for a
+transfer two edges later. Operations execute in the order they are accepted,
+and every operation behaves as if the previous one had completed.
 The fields of ``op_data`` are listed below.
 
 ========  ==============  ==========================================================
@@ -167,9 +170,10 @@ credit received.
 ======================================  =====================================================
 Case                                    Outcome
 ======================================  =====================================================
-start-up                                the quad returns 128 credits, one a cycle, starting
-                                        after it sees ``lr_link_up`` high while its own
-                                        ``vclk`` domain is out of reset
+start-up                                the quad returns 128 credits, one a cycle. The first
+                                        is pulsed in the cycle that begins two edges after
+                                        the release edge (section 6) or after the edge that
+                                        samples ``lr_link_up`` high, whichever is later
 normal operation                        one credit is returned for each row freed by a load
 line for a row that holds a valid line  protocol error: the line is written, the row stays
                                         valid and no credit is returned for it
@@ -180,7 +184,10 @@ same row in the same cycle
 ``lr_link_up`` low                      the quad drops every queued operation, its
                                         scoreboard, every load-return row and its store
                                         buffer, and counts zero credits on both links.
-                                        ``op_ready`` stays low while ``lr_link_up`` is low
+                                        ``op_ready`` stays low while ``lr_link_up`` is low.
+                                        Each element of a register that an operation
+                                        issued before the fall writes holds its old or its
+                                        new value
 ======================================  =====================================================
 
 The edge that samples ``lr_link_up`` low ends both links at once, for a drop
@@ -188,9 +195,11 @@ of any length, one cycle included. After that edge the quad pulses no
 ``lr_credit``, sends no store line and holds ``op_ready`` low, and an
 operation accepted at that edge is dropped with the queue. When
 ``lr_link_up`` rises again the quad returns 128 credits as at start-up, and
-none before them. ``lr_link_up`` is therefore the one ``vclk`` input that
-also reaches output registers through logic in the cycle in which it is
-sampled: it gates ``lr_credit``, ``st_valid``, ``st_strb``, ``st_last`` and
+none before them. ``op_ready`` can first be high in the cycle that begins one
+edge after the edge that samples ``lr_link_up`` high, and section 8's 16
+cycles count from that cycle. ``lr_link_up`` is therefore the one ``vclk``
+input that also reaches output registers through logic in the cycle in which
+it is sampled: it gates ``lr_credit``, ``st_valid``, ``st_strb``, ``st_last`` and
 ``op_ready``.
 
 The cache must keep the following rules.
@@ -241,20 +250,20 @@ Reset               Effect
 ==================  ==============================================================================
 ``vrst_n`` low      clears the operation queue, sequencer, lane control, load-return row valid bits,
                     store buffer state, credit counters, event counters and ``CTRL``. Vector
-                    register and buffer memory contents are kept but become undefined. While it
-                    lasts ``op_ready``, ``st_link_up``, ``st_valid`` and ``lr_credit`` are low
+                    register and buffer memory contents are kept but become undefined.
+                    ``op_ready``, ``st_link_up``, ``st_valid`` and ``lr_credit`` are low from the
+                    first ``vclk`` edge after the pin falls, and an operation accepted at that
+                    edge is dropped with the queue
 ``hrst_n`` low      returns the AHB-Lite slave to idle. A register access in flight on the
                     ``vclk`` side is completed there and its answer is dropped. Vector operations,
                     links, counters and ``CTRL`` are unaffected
 ==================  ==============================================================================
 
 Each synchronizer releases its domain on the third edge of its clock after
-the reset pin rises. The first cycle in which ``op_ready`` can be high is the
-second ``vclk`` cycle after that release, with ``lr_link_up`` high. An AHB
-transfer whose address phase ends before the ``hclk`` release is ignored.
-When ``vrst_n`` falls during a transfer to a ``vclk`` register, the transfer
-ends with ERROR or OKAY and its read data is undefined. A write cut so never
-takes effect after the domain leaves reset.
+the reset pin rises, called the release edge. ``op_ready`` can first be high
+in the cycle that begins one edge after the ``vclk`` release edge, with
+``lr_link_up`` high. An AHB transfer whose address phase ends at or before
+the ``hclk`` release edge is ignored.
 
 7 AHB-Lite slave
 ================
@@ -263,21 +272,34 @@ takes effect after the domain leaves reset.
 -------------
 
 The slave accepts single 32-bit transfers (``ahb_hsize`` = 2) at word
-addresses. A transfer of another size, to an unmapped address, or to a
-``vclk`` register while the ``vclk`` domain is in reset gets a two-cycle ERROR
-response. Writes to read-only registers are ignored with an OKAY response.
-``hclk`` registers answer with no wait state. ``vclk`` registers are reached
-through a request and acknowledge handshake between the domains, and the slave
-inserts wait states until it completes.
+addresses. SEQ transfers are served as NONSEQ transfers, and BUSY transfers
+as IDLE ones. A transfer of another size or to an unmapped address gets a
+two-cycle ERROR response. Writes to read-only registers are ignored with an
+OKAY response. ``hclk`` registers answer with no wait state. ``vclk``
+registers are reached through a request and acknowledge handshake between the
+domains, and the slave inserts wait states until it completes.
 
-The ``vclk`` domain's reset is seen on the ``hclk`` side through a
-synchronizer. After ``vrst_n`` is released, an access to a ``vclk`` register in
-the first three ``hclk`` cycles after the ``vclk`` domain leaves reset may get
-either ERROR or OKAY. Outside that window the answer is fixed by the rules
-above.
+The ``vclk`` domain is in reset from the fall of ``vrst_n``. A transfer to a
+``vclk`` register whose address phase ends after the fall gets the ERROR
+response, after wait states while the ``hclk`` side has not yet seen the
+reset. A transfer to a ``vclk`` register still in its wait states when
+``vrst_n`` falls ends with ERROR or OKAY, and its read data is undefined. A
+write answered ERROR never takes effect.
 
-While ``hrst_n`` is low the slave accepts no transfer and drives
-``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_hrdata`` zero.
+After its release the ``vclk`` domain takes requests only once the ``hclk``
+side has seen the reset and reported it (plan, section 10). The window after
+the release is measured from the ``vclk`` release edge to the end of the
+access's address phase. After a ``vrst_n`` low long enough for the reset to have been
+reported, which is the usual case, an access to a ``vclk`` register whose
+address phase ends within one ``vclk`` cycle and three ``hclk`` cycles of the
+release edge can get ERROR or OKAY. After a shorter low, or one that cut a
+transfer in flight, the window lasts up to two ``vclk`` cycles and fourteen
+``hclk`` cycles. Both figures hold when ``hrst_n`` stays high through the
+``vrst_n`` low. Outside the window the answer follows the rules above.
+
+From the first ``hclk`` edge after ``hrst_n`` falls to the ``hclk`` release
+edge, the slave accepts no transfer and drives ``ahb_hreadyout`` high,
+``ahb_hresp`` low and ``ahb_hrdata`` zero.
 
 7.2 Registers
 -------------
@@ -292,22 +314,38 @@ Offset   Name         Type   Domain  Contents
 0x000    ``ID``       RO     hclk    0x5651_01NN, NN = number of FMA pipes per lane
 0x004    ``CTRL``     RW     vclk    bit 0 ``COUNT_EN`` (reset 0), bit 1 ``CLEAR`` (write 1 to
                                      clear every counter, reads 0)
-0x008    ``STATUS``   RO     vclk    bit 0 ``lr_link_up``, bit 1 ``st_link_up``, bit 2 idle (no
-                                     operation queued or in flight), bit 3 load-return
-                                     protocol error (a line arrived for a row that held a
-                                     valid line; cleared by ``vrst_n`` and when
-                                     ``lr_link_up`` falls), bits 15:8 store credits held
+0x008    ``STATUS``   RO     vclk    link state, idle, protocol error and store credits
 0x010    ``CYCLES``   RO     vclk    ``vclk`` cycles
 0x014    ``OPS``      RO     vclk    operations accepted
 0x018    ``FMAS``     RO     vclk    FMA operations issued
 0x01C    ``LDLINES``  RO     vclk    load-return lines received
 0x020    ``STLINES``  RO     vclk    store lines sent
-0x024    ``STALLS``   RO     vclk    cycles in which the oldest operation waited at issue
+0x024    ``STALLS``   RO     vclk    cycles in which an operation is held in either issue
+                                     stage (plan, section 5.2), whatever it waits for
 =======  ===========  =====  ======  =========================================================
 
+The fields of ``STATUS`` are listed below.
+
+=====  ===================================================================
+Bits   Contents
+=====  ===================================================================
+0      ``lr_link_up``
+1      ``st_link_up``
+2      idle, no operation queued or in flight. Lines waiting in the store
+       buffer for credits do not count
+3      load-return protocol error, a line arrived for a row that held a
+       valid line. Cleared by ``vrst_n`` and when ``lr_link_up`` falls
+7:4    zero
+15:8   store credits held
+31:16  zero
+=====  ===================================================================
+
 A read of a counter returns its value in the ``vclk`` cycle in which the
-request reaches the ``vclk`` domain. An FMA accepted at the edge that samples
-``lr_link_up`` low is dropped but can still be counted in ``FMAS``.
+request reaches the ``vclk`` domain. ``STATUS`` is sampled in the same
+cycle, and bits 15:8 count a store credit from the edge after the one that
+samples it until its line is read from the store buffer, one cycle before
+``st_valid``. An FMA accepted at the edge that samples ``lr_link_up`` low is
+dropped but can still be counted in ``FMAS``.
 
 7.3 Port timing
 ---------------
@@ -322,10 +360,12 @@ directly.
 =================
 
 Each latency below is an upper bound without contention and is equal in every
-lane. A bound counts ``vclk`` cycles from the edge of the first event to the
-edge of the second, so a bound of 5 from a handshake at edge ``E`` allows the
-first bank read to be captured at ``E + 5``. Section 6 of the plan derives
-each bound stage by stage.
+lane. Waits for register order (an operation whose destination an earlier
+operation still writes or reads, plan section 5.2) count as contention. A
+bound counts ``vclk`` cycles from the edge of the first event to the edge of
+the second, so a bound of 5 from a handshake at edge ``E`` allows the first
+bank read to be captured at ``E + 5``. Section 6 of the plan derives each
+bound stage by stage.
 
 After a reset, and after ``lr_link_up`` rises again, the sequencer issues
 nothing in the 16 cycles that follow the first cycle in which ``op_ready`` can

@@ -636,9 +636,26 @@ in a crossing, and the ``lr_link_up`` input register samples the pin through
 reset. The ``vclk`` domain's reset reaches each lane through a
 reset station of its own, a register that the placement puts in the
 channel beside that lane, at its north end. The crossings between ``hclk`` and
-``vclk`` are the AHB request and acknowledge toggles and the ``vclk`` reset
-state, each through ``vpu_sync``, and the held address, write data and read
-data that these qualify.
+``vclk`` are the AHB request and acknowledge, the ``vclk`` side's
+``domain_up`` and the ``hclk`` side's ``reset_seen``, each through
+``vpu_sync``, and the held register index, write data and read data that
+these qualify.
+
+A register access is a four-phase handshake. The ``hclk`` side raises the
+request and holds it until the acknowledge rises, and the ``vclk`` side holds
+the acknowledge until the request falls. ``domain_up`` is low while the
+``vclk`` domain is in reset, and the ``hclk`` side gives up a request that it
+sees unanswered while ``domain_up`` is low. The ``hclk`` side raises
+``reset_seen`` once it has seen ``domain_up`` low, holds no request and has
+waited out its guard, six ``hclk`` cycles after its own reset or after it gave
+up a request. The ``vclk`` side raises ``domain_up``, and only then takes
+requests, once it sees ``reset_seen`` high and the request low, one ``vclk``
+edge after the release at the earliest. A request launched before the reset
+has therefore left the crossing before the domain comes up, and is neither
+taken nor answered twice after it. The ``hclk`` side launches a request only
+after ``domain_up`` has been high for six ``hclk`` cycles, because a
+``reset_seen`` of the previous reset can still be crossing when ``vrst_n``
+falls again and bring the domain up at once.
 
 Full scan covers every register but the reset synchronizers. Flops are
 swapped for scan flops after the floorplan and stitched by location after the
