@@ -20,7 +20,9 @@ cases E1 to E4, and each got a bench run before its fix, which ECO 1 made
 (run record r22). The plan of release 2.0, with ECO 1 in the RTL and a clock
 gate on each memory port, was read against the requirements, the
 specification, the RTL, the clock tree stage and the kit's Liberty files,
-which added cases P1 to P3.
+which added cases P1 to P3. Two defects of release 2.0's RTL seen at the
+ports, F1 and F2, each got a unit testbench run that failed before its fix
+(run record r28).
 
 2 Findings
 ==========
@@ -91,8 +93,9 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - The ``hclk`` side learns of the ``vclk`` reset release two to three
        cycles late, so a read in that window gets ERROR or OKAY by clock phase.
      - medium
-     - A window of three ``hclk`` cycles in which either answer is correct.
-       Outside it the answer is fixed.
+     - A window after the release, given in the interface's transfer
+       section, in which either answer is correct. Outside it the answer is
+       fixed.
      - ``test=resets`` (release swept over eight phases)
    * - C1
      - Seven stores at offset 1 of 32 elements and one of 4 elements fill 15 of
@@ -236,6 +239,30 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
        within its 680 ps input budget.
      - The read-back's worst ``lr_`` setup at SS against its 530 ps room; the
        plan's timing budgets
+   * - F1
+     - ``CTRL`` = 0 and the bus idle. ``vrst_n`` falls, a word write of
+       ``CTRL`` = 1 ends its address phase 1.25 ns later and ``vrst_n`` rises
+       0.45 ns after that. The slave launches the request before
+       ``domain_up`` shows the reset, the ``vclk`` side leaves reset and takes
+       it, and the slave answers ERROR. ``CTRL`` then reads 1. A write right
+       behind another access and cut by ``vrst_n`` does the same.
+     - high
+     - The ``vclk`` side comes out of reset only once the ``hclk`` side has
+       reported, through a synchronizer of its own, that it has seen the
+       reset and holds no request. The slave launches only after
+       ``domain_up`` has been high for six ``hclk`` cycles.
+     - Register block unit testbench, ``CTRL`` writes across short
+       ``vrst_n`` pulses and cut behind another access, in every run (with
+       and without late synchronizer resolution, and at a ``vclk`` of
+       2.6 ns)
+   * - F2
+     - A 32-element load whose rows the cache holds back waits alone in the
+       second issue stage, and ``STALLS`` stays 0. A store waiting alone for
+       store buffer rows does the same.
+     - low
+     - The stall event counts an operation held in either issue stage.
+     - Sequencer unit testbench runs ``held=load`` and ``held=store``; the
+       quad bench's ``STALLS`` checks
 
 3 Checked and found sound
 =========================

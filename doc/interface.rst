@@ -289,13 +289,13 @@ write answered ERROR never takes effect.
 After its release the ``vclk`` domain takes requests only once the ``hclk``
 side has seen the reset and reported it (plan, section 10). The window after
 the release is measured from the ``vclk`` release edge to the end of the
-access's address phase. After a ``vrst_n`` low long enough for the reset to have been
-reported, which is the usual case, an access to a ``vclk`` register whose
+access's address phase. After a ``vrst_n`` low of at least eleven ``hclk``
+cycles and two ``vclk`` cycles, an access to a ``vclk`` register whose
 address phase ends within one ``vclk`` cycle and three ``hclk`` cycles of the
-release edge can get ERROR or OKAY. After a shorter low, or one that cut a
-transfer in flight, the window lasts up to two ``vclk`` cycles and fourteen
-``hclk`` cycles. Both figures hold when ``hrst_n`` stays high through the
-``vrst_n`` low. Outside the window the answer follows the rules above.
+release edge can get ERROR or OKAY. After a shorter low the window lasts up
+to two ``vclk`` cycles and fourteen ``hclk`` cycles. Both figures hold when
+``hrst_n`` stays high through the ``vrst_n`` low. Outside the window the
+answer follows the rules above.
 
 From the first ``hclk`` edge after ``hrst_n`` falls to the ``hclk`` release
 edge, the slave accepts no transfer and drives ``ahb_hreadyout`` high,
