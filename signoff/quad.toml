@@ -104,8 +104,9 @@ reason = "outside reset pins, each synchronized in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ahb.u_slave.request", "u_ahb.u_vclk_regs.acknowledge", "u_ahb.u_vclk_regs.domain_up"]
-reason = "four-phase request and acknowledge of the AHB register handshake; vclk domain out of reset"
+from   = ["u_ahb.u_slave.request", "u_ahb.u_vclk_regs.acknowledge", "u_ahb.u_vclk_regs.domain_up",
+          "u_ahb.u_slave.reset_seen"]
+reason = "four-phase request and acknowledge of the AHB register handshake; vclk domain out of reset and the hclk side's report of that reset"
 
 [[crossing]]
 scheme = "qualified"
