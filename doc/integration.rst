@@ -225,8 +225,9 @@ After ``vrst_n`` is released, and after ``lr_link_up`` rises again, the
 sequencer issues nothing for 16 cycles while the lane pipes drain
 (interface document, section 8). An operation accepted in that time waits at
 issue. The chip needs no other delay after a reset, except that an access
-to a ``vclk`` register in a short window after the ``vrst_n`` release can get
-ERROR (interface document, section 7.1).
+to a ``vclk`` register in a short window after the ``vrst_n`` release, or
+after the ``hrst_n`` release when ``hrst_n`` acts while ``vrst_n`` is low or
+its window runs, can get ERROR (interface document, section 7.1).
 
 7 Scan
 ======

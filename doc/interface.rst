@@ -294,8 +294,10 @@ cycles and two ``vclk`` cycles, an access to a ``vclk`` register whose
 address phase ends within one ``vclk`` cycle and three ``hclk`` cycles of the
 release edge can get ERROR or OKAY. After a shorter low the window lasts up
 to two ``vclk`` cycles and fourteen ``hclk`` cycles. Both figures hold when
-``hrst_n`` stays high through the ``vrst_n`` low. Outside the window the
-answer follows the rules above.
+``hrst_n`` stays high from the fall of ``vrst_n`` to the end of the window.
+Otherwise the window is counted from the later of the two release edges and
+lasts up to two ``vclk`` cycles and fourteen ``hclk`` cycles. Outside the
+window the answer follows the rules above.
 
 From the first ``hclk`` edge after ``hrst_n`` falls to the ``hclk`` release
 edge, the slave accepts no transfer and drives ``ahb_hreadyout`` high,
