@@ -46,17 +46,17 @@ quad,bench_store_lines_per_cycle_half_rate,0.489
 quad,bench_store_lines_per_cycle_short_distance,0.732
 quad,bench_workload_from_ns,599.375
 quad,bench_workload_to_ns,5136.88
-quad,cell_area_um2,7694.26
+quad,cell_area_um2,7618.56
 quad,core_area_um2,75442.8
 quad,die_area_um2,75797.6
-quad,excepted_endpoints,16500
+quad,excepted_endpoints,16508
 quad,exceptions,9
-quad,hold_slack_ns,0.010613
+quad,hold_slack_ns,0.010841
 quad,max_delays_ns,13.25
 quad,period_ns,1.25
-quad,power_mw,247.598
-quad,setup_slack_ns,0.045776
+quad,power_mw,247.473
+quad,setup_slack_ns,0.028315
 quad,sustained_fma_margin,0.416
-quad,synth_cells,40776
-quad,timed_endpoints,35553
-quad,wire_length_um,391684
+quad,synth_cells,40767
+quad,timed_endpoints,35572
+quad,wire_length_um,389076
