@@ -5,6 +5,10 @@
 set platform $::env(PLATFORM_DIR)
 set corner   $::env(FLAT_CORNER)
 set level    $::env(CLOCK_LEVEL)
+set clock    vclk
+if {[info exists ::env(FLAT_CLOCK)]} {
+  set clock $::env(FLAT_CLOCK)
+}
 
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -39,12 +43,13 @@ read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 
 # ============================================================================
-# Latest arrival of the rising vclk edge by group of sinks
+# Latest arrival of the rising clock edge by group of sinks (vclk unless
+# FLAT_CLOCK names another clock)
 # ============================================================================
 
 # Clock gates are branches of the tree, not its sinks.
 set groups [dict create]
-foreach pin [all_registers -clock vclk -clock_pins] {
+foreach pin [all_registers -clock $clock -clock_pins] {
   set name [get_full_name $pin]
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if {[string match ICG* $master]} {
