@@ -59,6 +59,12 @@ r26    a4a2710     quad    drop check       ..        ..          ..        ..  
 r27    1a0170f     lane    SIGNOFF PASS     +39.6     0           +7.9 FF   0         0      5,492.9          release 2.0, --release, clean clone
 r27    1a0170f     quad    SIGNOFF PASS     +45.8     0           +10.6 FF  ..        0      7,694.3          release 2.0, own checks, hand-off views
 r27    29d818e     both    mutant proofs    ..        ..          ..        ..        ..     ..               quad 18 proved equal, 11 of 11 as expected
+r28    1845d75     lane    SIGNOFF PASS     +39.6     0           +7.9 FF   0         0      5,492.9          RTL repairs: lane layout repeats
+r28    1845d75     quad    SIGNOFF FAIL     +28.3     0           +10.8 FF  ..        0      7,618.6          reset_seen unlisted; record endpoints
+r29    03d1765     lane    SIGNOFF PASS     +39.6     0           +7.9 FF   0         0      5,492.9          --record, figures unchanged
+r29    03d1765     quad    SIGNOFF PASS     +28.3     0           +10.8 FF  ..        0      7,618.6          --record of the repaired RTL's layout
+r30    e712667     lane    SIGNOFF PASS     +39.6     0           +7.9 FF   0         0      5,492.9          release 2.1, --release, clean clone
+r30    e712667     quad    SIGNOFF PASS     +28.3     0           +10.8 FF  ..        0      7,618.6          release 2.1, own checks, hand-off views
 =====  ==========  ======  ===============  ========  ==========  ========  ========  =====  ===============  =========================================
 
 Hold before the clock tree is the ideal-clock figure and is repaired after the
