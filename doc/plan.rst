@@ -463,20 +463,23 @@ inputs of lane 3) are tied at the top.
 
 The buses crossing a partition boundary are listed below with their worst
 slack from flat timing of the routed quad with each lane's netlist and
-extracted parasitics (own flat timing script on the netlists and parasitics
-of the sign-off runs r16 of both levels), setup at SS and hold at FF in
-functional mode, the worst over the four lanes.
+extracted parasitics (own flat timing check of release run r30, on the
+netlists and parasitics of its sign-off runs of both levels), setup at SS
+and hold at FF in functional mode, the worst over the four lanes. A row
+counts only the paths through that bus's pins. The worst of all paths,
++27.8 ps setup at SS and +7.9 ps hold at FF, lies on paths that cross no
+partition boundary.
 
 =========  ===================  =====  ======  =============  =======================  =========  ========
 Bus        Direction            Width  Layers  Stations       Feedthrough slots        Setup, ps  Hold, ps
 =========  ===================  =====  ======  =============  =======================  =========  ========
-``cmd_``   strip to every lane  223    M4, M6  strip, lane    whole word, every lane   +376.1     +54.3
-``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +528.5     +61.2
+``cmd_``   strip to every lane  223    M4, M6  strip, lane    whole word, every lane   +330.6     +63.1
+``ld_``    strip to lanes       256    M4, M6  strip, lane    lane 0 slots 1 to 3,     +427.8     +59.0
                                                               lane 1 slots 2 to 3,
                                                               lane 2 slot 3
-``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +582.2     +50.5
-``scan_``  north channel        7      M5      none           none                     +262.4     +51.6
-``rst_n``  strip to lanes       1      M5      one a lane     none                     +797.9     +62.7
+``st_``    lanes to strip       256    M4, M6  lane, strip    as ``ld_``, westward     +514.9     +62.6
+``scan_``  north channel        7      M5      none           none                     +223.6     +50.0
+``rst_n``  strip to lanes       1      M5      one a lane     none                     +757.3     +76.3
 ``vclk``   north channel        1      M5      none           none                     ..         ..
 =========  ===================  =====  ======  =============  =======================  =========  ========
 
