@@ -16,11 +16,12 @@ hardened lane (``vpu_lane``, 92.88 x 140.40 um) east of it. Its ports and
 their behaviour are specified in the interface document, and its partition,
 budgets and floorplan in the plan. The chip places 128 quads.
 
-Release 2.0 holds ECO 1 of release 1.1 in its RTL (section 10) and clocks
-each memory port through a clock gate of its own, which cuts the quad's power
-at the sustained workload from 320.8 mW to 247.6 mW (section 4). The ports,
-the outline and the pins are those of release 1.1. Figures below name the
-run that produced them. Every timing, power and drop figure that involves
+Release 2.1 holds ECO 1 of release 1.1 in its RTL (section 10), clocks
+each memory port through a clock gate of its own, which cut the quad's power
+at the sustained workload from release 1.1's 320.8 mW to 247.5 mW (section
+4), and repairs two faults of release 2.0 (section 11). The ports, the
+outline and the pins are those of release 1.1. Figures below name the run
+that produced them. Every timing, power and drop figure that involves
 the memories is an estimate, because the memories have a typical timing
 view only, and their power is that of the kit's Liberty model at the
 workload with an estimated 1.5 mW added.
@@ -65,19 +66,21 @@ maximum delays and the hold exceptions between the two clocks), and these
 must be taken from the SDC files.
 
 ``MANIFEST`` in the same folder lists each file with its size and SHA-256.
-The views of release 2.0 come from its release run r27, those of release 1.1
-from its release run r23 and those of release 1.0 from its release run r21.
+The views of release 2.1 come from its release run r30, those of release
+2.0 from r27, those of release 1.1 from r23 and those of release 1.0 from
+r21.
 The supply pins of the abstract and the models are made from the M9 straps
 in the same session, because the grid has no terminals of its own.
 
-Against release 1.1, the abstract and the constraints have the same ports,
-pins and budgets. Both levels were placed and routed again, so the
-netlists, the parasitics, the GDS and the timing figures of the Liberty
-models are new. Each memory port is now clocked through its own ICG beside
-the memory, fed by a tap buffer of the register tree (80 gates, 40 taps and
-22 delay buffers in the quad with its lanes), and the netlists hold them.
-The mean register arrival in the SDC files' header rose from 369.7 ps to
-436.9 ps at SS, and the port delays count from it as before.
+Against release 2.0, the abstract and the constraints have the same ports,
+pins and budgets, and the lane's views are the same. The quad was placed
+and routed again, so its netlist, parasitics, GDS and the timing figures of
+its Liberty models are new. Each memory port is clocked through its own ICG
+beside the memory, fed by a tap buffer of the register tree (80 gates, 40
+taps and 25 delay buffers in the quad with its lanes), and the netlists
+hold them. The mean ``vclk`` register arrival in the SDC files' header fell
+from 436.9 ps to 394.1 ps at SS, and the port delays count from it as
+before.
 
 ``scripts/read_back.py`` then reads the views back as an integrator would.
 The LEF, the three Liberty models and the netlist must agree on every port
@@ -138,14 +141,14 @@ The table gives the static drop and the power at the sustained workload.
 =====================================  ==============  ==============  ================
 Figure                                 VDD             VSS             Run
 =====================================  ==============  ==============  ================
-Quad grid, bump to lane pin            1.57%           1.53%           r25
-Lane grid, lane pin to cell            0.21%           0.23%           r25
+Quad grid, bump to lane pin            1.57%           1.53%           r30
+Lane grid, lane pin to cell            0.21%           0.23%           r30
 Limit, quad and lane                   2.5%, 0.5%      2.5%, 0.5%      ..
 =====================================  ==============  ==============  ================
 
 At the sustained workload (the quad bench's target kernel, 11.42 FMAs per
-cycle) the quad draws 247.6 mW at TT, of which each lane draws 45.0 mW
-(run r25). Activity comes from a simulation without cell delays, so glitch
+cycle) the quad draws 247.5 mW at TT, of which each lane draws 45.0 mW
+(run r30). Activity comes from a simulation without cell delays, so glitch
 power is left out. Each memory counts with its Liberty model's power and an
 estimated 1.5 mW more.
 
@@ -158,19 +161,19 @@ release 1.1. The strip's eight buffers are read and written in about 95% of
 cycles and draw 4.3 mW each. A workload that keeps every bank port busy in
 every cycle raises the quad toward release 1.1's 320.8 mW, and an idle quad
 clocks no memory at all. The table gives the workload's power by group
-(``make power-groups``).
+(``make power-groups``, run r30).
 
 =================================  ===========  ===========
 Group                              Lane, mW     Quad, mW
 =================================  ===========  ===========
-Memories, kit's model              18.10        34.40
+Memories, kit's model              18.10        34.39
 Memories, 1.5 mW added each        12.00        12.00
-Memory clock gates                 0.09         0.17
-Clock trees and other gates        1.94         3.14
-Registers                          4.98         9.42
-Logic                              7.86         8.53
+Memory clock gates                 0.09         0.18
+Clock trees and other gates        1.94         3.11
+Registers                          4.98         9.43
+Logic                              7.86         8.45
 Four lanes                         ..           179.93
-Total                              44.98        247.60
+Total                              44.98        247.47
 =================================  ===========  ===========
 
 The drop limit of 3% per rail is shared as 2.5% for the quad's grid (bump to
@@ -191,19 +194,21 @@ registers, lanes included, from the routed trees.
 =======  ======  ==========================  ====================  ==========================
 Clock    Corner  Registers, ps               Memories from, ps     Sinks
 =======  ======  ==========================  ====================  ==========================
-vclk     SS      448.9 to 483.1              383.2                 33,001
-vclk     FF      266.7 to 301.8              227.4                 33,001
-hclk     SS      46.7 to 65.6                ..                    59
-hclk     FF      28.9 to 39.8                ..                    59
+vclk     SS      410.6 to 447.1              342.3                 33,002
+vclk     FF      248.3 to 282.0              209.0                 33,002
+hclk     SS      57.4 to 58.2                ..                    63
+hclk     FF      32.9 to 33.7                ..                    63
 =======  ======  ==========================  ====================  ==========================
 
-The mean register arrival at SS in the SDC files' header is 436.9 ps on
-``vclk`` and 60.5 ps on ``hclk``, and the port delays count from it. The
-memories are clocked ahead of the registers on purpose, 66 ps at SS and
-41 ps at FF on average, behind their port clock gates (plan, section 10).
-The ``vclk`` figures were read from the routed quad of r25 with the lanes'
-netlists and parasitics at each corner, with the derates in, and the
-``hclk`` figures are the clock tree paths of the Liberty models of r25.
+The mean register arrival at SS in the SDC files' header is 394.1 ps on
+``vclk`` and 53.0 ps on ``hclk``, midway between the early and the late
+arrival, and the port delays count from it. The memories are clocked ahead
+of the registers on purpose, 66 ps at SS and 41 ps at FF on average, behind
+their port clock gates (plan, section 10). The table gives the latest
+arrival with the derates in, read from the routed quad of release run r30
+with the lanes' netlists and parasitics at each corner by
+``scripts/clock_tree.tcl``, as the own targets check runs it (with
+``FLAT_CLOCK=hclk`` for ``hclk``).
 
 The chip's tree must balance against the mean insertion delay at each
 corner. The Liberty models carry it in their clock-to-output and setup
@@ -235,7 +240,7 @@ its window runs, can get ERROR (interface document, section 7.1).
 Full scan covers every register but the reset synchronizers. The quad has
 16 chains between ``scan_in`` and ``scan_out``: three through each lane of
 2,098 flops each, three on ``vclk`` in the strip of 2,607 to 2,608 flops, and
-one on ``hclk`` of 56 flops. Chains 12 and 13 invert. ``scan_en`` shifts and
+one on ``hclk`` of 60 flops. Chain 12 inverts. ``scan_en`` shifts and
 also holds every register clock gate open, and ``test_mode`` bypasses the
 reset synchronizers. The 80 memory port gates have their test enables tied
 low and follow the memory enables while shifting, so the memories' contents
@@ -254,15 +259,15 @@ also gates the link outputs and ``op_ready`` (interface document, section
 strip and the lanes, with each bus's flat slack, is section 8 of the plan.
 
 The table gives the worst figures of the SS Liberty model for each port
-group, from the read-back of the views of run r25.
+group, from the read-back of the views of run r30.
 
 =========  ======================================  ==========  ==========
 Group      Worst figure at SS                      Figure, ps  Room, ps
 =========  ======================================  ==========  ==========
-``op_``    setup at ``op_valid``                   447.7       585
-``ahb_``   setup at ``ahb_haddr[11]``              446.2       1,140
-``lr_``    setup at ``lr_link_up``                 400.3       530
-``st_``    setup at ``st_credit``                  268.5       530
+``op_``    setup at ``op_valid``                   364.2       585
+``ahb_``   setup at ``ahb_haddr[11]``              431.6       1,140
+``lr_``    setup at ``lr_link_up``                 412.0       530
+``st_``    setup at ``st_credit``                  261.8       530
 =========  ======================================  ==========  ==========
 
 A figure counts from the mean register clock edge, as the budgets do. The
@@ -287,10 +292,10 @@ The views and the figures above have these limits.
   ``-to`` points, and the SS and FF parasitics come from one process model.
 * The drop figures hold for the bump positions of ``signoff/quad_power.toml``
   only.
-* Some mutants survive the benches and have no proof (release 2.0's
-  numbers are in run record r25 and ``tests/mutants/README.rst``).
-* Hold margins are small: +7.9 ps in the lane at FF and +5.5 ps in flat
-  timing across both levels (run r25).
+* Some mutants survive the benches and have no proof (release 2.1's
+  numbers are in run record r29 and ``tests/mutants/README.rst``).
+* Hold margins are small: +7.9 ps in the lane at FF and +7.9 ps in flat
+  timing across both levels (run r30).
 
 10 Erratum of release 1.0
 =========================
@@ -328,3 +333,20 @@ patch and the figures.
 Release 2.0 holds the same change in its RTL, so a cache built to the
 interface document needs none of these workarounds with release 1.1 or
 2.0.
+
+11 Erratum of release 2.0
+=========================
+
+Release 2.0 has two faults that release 2.1 repairs, with the same ports,
+pins and budgets:
+
+* A write to a ``vclk`` register answered ERROR can take effect after the
+  ``vclk`` domain's release, when a short ``vrst_n`` pulse acts around the
+  write (under two ``vclk`` cycles at the rated clocks, longer with a slower
+  ``hclk``), or when ``vrst_n`` cuts the write in its data phase right behind
+  another access. With release 2.0, software
+  writes ``CTRL`` again after a ``vrst_n`` pulse, once the window of
+  interface section 7.1 has passed.
+* ``STALLS`` does not count the cycles in which a load waits for its rows,
+  or a store for store buffer rows, with no other operation waiting behind
+  it in the queue.
